@@ -41,8 +41,9 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: all synth scan floorplan pins pdn taps gpl place abstract cts eco \
   engine-synth engine-scan engine-floorplan engine-pins engine-pdn engine-taps engine-gpl engine-place \
-  engine-cts engine-eco engine-route engine-abstract ci-engine-gpl \
+  engine-cts engine-eco engine-route engine-route-eco engine-final engine-gds engine-abstract ci-engine-gpl \
   top-synth top-scan top-floorplan top-pins top-pdn top-taps top-gpl top-place top-cts top-eco \
+  top-route top-route-eco top-final top-gds top-abstract \
   clean-engine clean-top FORCE
 
 all: place
@@ -111,6 +112,45 @@ $(2)/reports/8_place.png: $(2)/8_place.odb
 	$$(call layout_image,$(2)/8_place.def,$$@,1600,$(filter %.lef,$(6)))
 endef
 
+# Extract a routed stage in a session of its own
+# $(call extract_rule,design,build folder,stage)
+define extract_rule
+$(2)/stamps/$(3).spef: $(2)/$(3).odb FORCE
+	$$(call stamp,$$@,$(2)/$(3).odb flow/lib/extract.tcl $(LIB_SCRIPTS),)
+
+$(2)/$(3).spef: $(2)/stamps/$(3).spef
+	@echo "Extracting $(3) of $(1), log in $(2)/logs/$(3)_extract.log"
+	@STAGE=$(3) BLOCK_BUILD=$(2) DESIGN=$(1) MACRO_LEFS='$(MACRO_LEFS_$(1))' \
+	  MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(1))' MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(1))' \
+	  $(OPENROAD) -exit -no_init -no_splash flow/lib/extract.tcl > $(2)/logs/$(3)_extract.log 2>&1 \
+	  || { tail -20 $(2)/logs/$(3)_extract.log; exit 1; }
+endef
+
+# Post-route repair, fill, final views and GDS of a level
+# $(call finish_rules,design,build folder,sdc files,extra inputs,extra gds,cells allowed without layout)
+define finish_rules
+$(call extract_rule,$(1),$(2),11_route)
+$(call stage_rule,$(1),$(2),12_route_eco,$(2)/11_route.odb,flow/lib/route_eco.tcl,$(3),$(4) $(2)/11_route.spef)
+$(call stage_rule,$(1),$(2),final,$(2)/12_route_eco.odb,flow/lib/final.tcl,$(3),$(4))
+$(call extract_rule,$(1),$(2),final)
+
+$(2)/final.v $(2)/final.def: $(2)/final.odb
+	@test -f $$@
+
+$(2)/final.gds: $(2)/final.odb flow/lib/stream_gds.py $(5)
+	@echo "Streaming the GDS of $(1), log in $(2)/logs/final_gds.log"
+	@$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd design=$(1) -rd def_file=$(2)/final.def \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(IMAGE_LEFS) $(filter %.lef,$(4))' \
+	  -rd gds_files='$(CELL_GDS) $(5)' -rd allow_empty='$(6)' -rd gds_file=$$@ \
+	  > $(2)/logs/final_gds.log 2>&1 || { tail -20 $(2)/logs/final_gds.log; rm -f $$@; exit 1; }
+	@echo "Wrote $$@"
+
+$(2)/reports/final.png: $(2)/final.odb
+	$$(call layout_image,$(2)/final.def,$$@,1600,$(filter %.lef,$(4)))
+endef
+
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
 #
 # Engine
 #
@@ -135,25 +175,38 @@ engine-cts: $(ENGINE)/9_cts.odb
 engine-eco: $(ENGINE)/10_eco.odb
 engine-route: $(ENGINE)/11_route.odb
 
-# Abstract views for the top, one session for each corner
-ABSTRACT_STAGE ?= 10_eco
-ENGINE_VIEWS := $(ENGINE)/views
+# The kit ships no layout for fakeram_256x64, so it stays a black box in the GDS
+$(eval $(call finish_rules,cme_engine,$(ENGINE),$(ENGINE_FUNC_SDC) $(ENGINE_SHIFT_SDC),,,fakeram_.*))
+
+engine-route-eco: $(ENGINE)/12_route_eco.odb
+engine-final: $(ENGINE)/final.odb $(ENGINE)/final.spef
+engine-gds: $(ENGINE)/final.gds
+
+# Abstract views of a level, one session for each corner
+# $(call views_rule,design,build folder,func sdc)
+ABSTRACT_STAGE ?= final
 CORNERS := slow typical fast
 
-$(ENGINE)/stamps/abstract: $(ENGINE)/$(ABSTRACT_STAGE).odb FORCE
-	$(call stamp,$@,$< flow/lib/abstract.tcl flow/cme_engine/setup.tcl $(LIB_SCRIPTS) $(ENGINE_FUNC_SDC))
+define views_rule
+$(2)/stamps/abstract: $(2)/$(ABSTRACT_STAGE).odb $(if $(filter final,$(ABSTRACT_STAGE)),$(2)/final.spef) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/lib/abstract.tcl flow/$(1)/setup.tcl $(LIB_SCRIPTS) $(3))
 
-$(ENGINE_VIEWS)/cme_engine.lef: $(ENGINE)/stamps/abstract
+$(2)/views/$(1).lef: $(2)/stamps/abstract
 	@for corner in $(CORNERS); do \
-	  echo "Writing the $$corner view of cme_engine from $(ABSTRACT_STAGE)"; \
-	  CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) BLOCK_BUILD=$(ENGINE) DESIGN=cme_engine \
-	    FUNC_SDC=$(ENGINE_FUNC_SDC) SHIFT_SDC=$(ENGINE_SHIFT_SDC) \
-	    $(OPENROAD) -exit -no_init -no_splash flow/lib/abstract.tcl > $(ENGINE)/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(ENGINE)/logs/abstract_$$corner.log; exit 1; }; \
+	  echo "Writing the $$$$corner view of $(1) from $(ABSTRACT_STAGE)"; \
+	  CORNER=$$$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) BLOCK_BUILD=$(2) DESIGN=$(1) FUNC_SDC=$(3) \
+	    MACRO_LEFS='$(MACRO_LEFS_$(1))' MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(1))' \
+	    MACRO_LIBS_typical='$(MACRO_LIBS_typical_$(1))' MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(1))' \
+	    $(OPENROAD) -exit -no_init -no_splash flow/lib/abstract.tcl > $(2)/logs/abstract_$$$$corner.log 2>&1 \
+	    || { tail -20 $(2)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
 
-$(ENGINE_VIEWS)/cme_engine_%.lib: $(ENGINE_VIEWS)/cme_engine.lef
-	@test -f $@
+$(2)/views/$(1)_%.lib: $(2)/views/$(1).lef
+	@test -f $$@
+endef
+
+ENGINE_VIEWS := $(ENGINE)/views
+$(eval $(call views_rule,cme_engine,$(ENGINE),$(ENGINE_FUNC_SDC)))
 
 engine-abstract: $(ENGINE_VIEWS)/cme_engine.lef
 
@@ -174,6 +227,8 @@ clean-engine:
 MACRO_LEFS_cme_top := $(ENGINE_VIEWS)/cme_engine.lef
 MACRO_LIBS_slow_cme_top := $(ENGINE_VIEWS)/cme_engine_slow.lib
 MACRO_LIBS_fast_cme_top := $(ENGINE_VIEWS)/cme_engine_fast.lib
+MACRO_LIBS_typical_cme_top := $(ENGINE_VIEWS)/cme_engine_typical.lib
+TOP_VIEWS := $(ENGINE_VIEWS)/cme_engine.lef $(MACRO_LIBS_slow_cme_top) $(MACRO_LIBS_fast_cme_top)
 
 $(eval $(call block_rules,cme_top,$(TOP),$(TOP_RTL),cme_engine,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(ENGINE_VIEWS)/cme_engine.lef $(MACRO_LIBS_slow_cme_top) $(MACRO_LIBS_fast_cme_top)))
 
@@ -189,8 +244,20 @@ top-place: $(TOP)/8_place.odb $(TOP)/reports/8_place.png
 $(eval $(call stage_rule,cme_top,$(TOP),9_cts,$(TOP)/8_place.odb,flow/cme_top/clock.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(ENGINE_VIEWS)/cme_engine.lef $(MACRO_LIBS_slow_cme_top) $(MACRO_LIBS_fast_cme_top)))
 $(eval $(call stage_rule,cme_top,$(TOP),10_eco,$(TOP)/9_cts.odb,flow/cme_top/eco.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(ENGINE_VIEWS)/cme_engine.lef $(MACRO_LIBS_slow_cme_top) $(MACRO_LIBS_fast_cme_top)))
 
+$(eval $(call stage_rule,cme_top,$(TOP),11_route,$(TOP)/10_eco.odb,flow/lib/route.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS)))
+
+# The engine's GDS fills its cells; the SRAMs stay black boxes
+$(eval $(call finish_rules,cme_top,$(TOP),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS),$(ENGINE)/final.gds,fakeram_.*))
+
 top-cts: $(TOP)/9_cts.odb
 top-eco: $(TOP)/10_eco.odb
+top-route: $(TOP)/11_route.odb
+top-route-eco: $(TOP)/12_route_eco.odb
+top-final: $(TOP)/final.odb $(TOP)/final.spef
+top-gds: $(TOP)/final.gds
+
+$(eval $(call views_rule,cme_top,$(TOP),$(TOP_FUNC_SDC)))
+top-abstract: $(TOP)/views/cme_top.lef
 
 clean-top:
 	rm -rf $(TOP)
@@ -210,6 +277,38 @@ place: engine-place top-place
 abstract: engine-abstract
 cts: engine-cts top-cts
 eco: engine-eco top-eco
+
+#
+# Hand-off views: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
+#
+
+HANDOFF := $(BUILD)/handoff
+
+# $(call handoff_rule,design,build folder,sdc files)
+define handoff_rule
+$(HANDOFF)/$(1)/stamp: $(2)/final.gds $(2)/views/$(1).lef $(2)/final.v $(2)/final.spef $(3)
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)
+	@cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp $(2)/views/$(1).lef $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	@cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
+	@cp $(2)/final.spef $(HANDOFF)/$(1)/$(1).spef
+	@cp $(3) $(HANDOFF)/$(1)/
+	@touch $$@
+	@echo "Hand-off views of $(1) in $(HANDOFF)/$(1)"
+endef
+
+$(eval $(call handoff_rule,cme_engine,$(ENGINE),$(wildcard constraints/cme_engine.*.sdc)))
+$(eval $(call handoff_rule,cme_top,$(TOP),$(wildcard constraints/cme_top.*.sdc)))
+
+.PHONY: handoff engine-handoff top-handoff signoff
+engine-handoff: $(HANDOFF)/cme_engine/stamp
+top-handoff: $(HANDOFF)/cme_top/stamp
+handoff: engine-handoff top-handoff
+
+# Both levels to GDS, the sign-off command on each, then the own checks
+signoff: handoff
+	scripts/signoff.sh
 
 #
 # Landing checks

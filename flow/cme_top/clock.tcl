@@ -1,4 +1,4 @@
-# Top clock tree
+# Top clock trees
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
@@ -10,25 +10,235 @@ set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints $func_sdc
 
-# Build both trees of LVT buffers with clock wires estimated on M5. The
-# engines' clock pins carry their own insertion delay in their views, which
-# the builder balances against the top's registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+
+# Take the engines off the core clock while the register tree is built.
+# The builder would put them on one macro tree with the top's clock gates
+# and delay the top's registers by the engines' own insertion delay.
+set clock_net [$block findNet clk]
+set engine_pins {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] getName] eq $engine_master} {
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    lappend engine_pins $pin
+  }
+}
+if {[llength $engine_pins] != 8} {
+  utl::error FLW 80 "expected 8 engine clock pins, found [llength $engine_pins]"
+}
+
+# Build the register trees of both clocks from LVT buffers, with clock
+# wires estimated on M5
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40
 connect_supplies
 
+# Note the register trees' roots on the port's net
+set top_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend top_loads $iterm
+  }
+}
+
+proc place_buffer {name x y input_net} {
+  global block buffer_master
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $output_net
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Buffer a clock wire from a point to another, first across then up or
+# down, with a repeater at most every span um
+proc buffer_wire {name from to input_net span} {
+  global dbu
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / ($span * $dbu))))}]
+  set net $input_net
+  for {set step 1} {$step <= $count} {incr step} {
+    set along [expr {double($step) / $count * $length}]
+    set across [expr {abs($x1 - $x0)}]
+    if {$along <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
+    }
+    set net [place_buffer ${name}_$step $x $y $net]
+  }
+  return $net
+}
+
+# Build the engine branch along the strip north of the array: a buffered
+# wire from the port to the middle, a buffer over each half and over each
+# column, and a leaf just north of each engine's clock pin
+set positions {}
+foreach pin $engine_pins {
+  dict set positions [[$pin getInst] getName] [pin_center $pin]
+}
+proc engine_position {index} {
+  global positions
+  return [dict get $positions u_engine_$index]
+}
+set spine_y [expr {[lindex [engine_position 0] 1] + 3 * $dbu}]
+set center_x [expr {([lindex [engine_position 1] 0] + [lindex [engine_position 2] 0]) / 2}]
+set port_box [[$block findBTerm clk] getBBox]
+set port_point [list [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}]]
+set root_net [place_buffer engine_clock_root {*}$port_point $clock_net]
+set branch_driver [$block findInst engine_clock_root]
+set center_net [buffer_wire engine_clock_trunk $port_point [list $center_x $spine_y] $root_net 100]
+
+foreach half {west east} first {0 2} {
+  set half_x [expr {([lindex [engine_position $first] 0] + [lindex [engine_position [expr {$first + 1}]] 0]) / 2}]
+  set half_net [buffer_wire engine_clock_$half [list $center_x $spine_y] [list $half_x $spine_y] $center_net 100]
+  foreach column [list $first [expr {$first + 1}]] {
+    set column_x [lindex [engine_position $column] 0]
+    set column_net [place_buffer engine_clock_column_$column $column_x $spine_y $half_net]
+    foreach index [list $column [expr {$column + 4}]] {
+      lassign [engine_position $index] x y
+      set leaf_net [place_buffer engine_clock_leaf_$index $x [expr {$y + 2 * $dbu}] $column_net]
+      [[$block findInst u_engine_$index] findITerm clk] connect $leaf_net
+    }
+  }
+}
+
+# Each engine's registers lie behind its clock pin by the insertion delay
+# in its slow view, taken midway between its least and greatest
+set handle [open [lindex [env_list MACRO_LIBS_slow] 0]]
+set view [read $handle]
+close $handle
+if {![regexp {pin\("clk"\).*?min_clock_tree_path;.*?values\("([0-9.]+)"\)} $view -> insertion_min] ||
+    ![regexp {pin\("clk"\).*?max_clock_tree_path;.*?values\("([0-9.]+)"\)} $view -> insertion_max]} {
+  utl::error FLW 81 "no clock tree path delays in the engine's slow view"
+}
+set insertion [expr {($insertion_min + $insertion_max) / 2.0}]
+puts [format "Engine insertion delay %.1f to %.1f ps, taken as %.1f ps" $insertion_min $insertion_max $insertion]
+
+proc engine_arrivals {} {
+  global engine_pins
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach iterm $engine_pins {
+    set name [[$iterm getInst] getName]
+    set pin [sta::find_pin $name/clk]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    dict set arrivals [regsub {u_engine_} $name {}] [sta::time_sta_ui $arrival]
+  }
+  return $arrivals
+}
+
+proc clock_offset {} {
+  global insertion
+  estimate_parasitics -placement
+  set top [mean_clock_arrival clk slow]
+  set arrivals [engine_arrivals]
+  set engines [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] + $insertion}]
+  puts [format "Mean register clock arrival: top %.1f ps, engines %.1f ps" $top $engines]
+  return [expr {$top - $engines}]
+}
+
+# Add buffers in front of the later side, one at a time, until the top's
+# registers and the engines' registers are clocked nearest together
+proc delay_loads {name loads} {
+  global block dbu
+  set input_net [[lindex $loads 0] getNet]
+  set box [[[lindex $loads 0] getInst] getBBox]
+  set net [place_buffer $name [$box xMin] [expr {[$box yMin] + $dbu}] $input_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [$block findInst $name]
+}
+
+proc undo_delay {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+
+# Delay the leaves of the earlier engines until every engine's clock pin
+# is within half a buffer of the latest
+set buffer_delay 22.0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [engine_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts "Engine clock pin arrivals: [dict map {index time} $arrivals {format %.1f $time}]"
+  set early {}
+  dict for {index time} $arrivals {
+    if {$latest - $time > $buffer_delay / 2} {
+      lappend early $index
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach index $early {
+    set leaf [$block findInst engine_clock_leaf_$index]
+    delay_loads engine_clock_skew_${index}_$round [list [$leaf findITerm A]]
+  }
+}
+
+set offset [clock_offset]
+set added 0
+while {$added < 30 && $offset != 0} {
+  set previous [list $branch_driver $top_loads]
+  if {$offset > 0} {
+    set inst [delay_loads engine_clock_delay_$added [list [$branch_driver findITerm A]]]
+    set branch_driver $inst
+  } else {
+    set inst [delay_loads top_clock_delay_$added $top_loads]
+    set top_loads [list [$inst findITerm A]]
+  }
+  incr added
+  set next [clock_offset]
+  if {abs($next) >= abs($offset)} {
+    undo_delay $inst
+    lassign $previous branch_driver top_loads
+    incr added -1
+    break
+  }
+  set offset $next
+}
+puts [format "Clock offset after %d delay buffers: %.1f ps" $added $offset]
+
 # Legalize the trees' buffers
+connect_supplies
 detailed_placement
 connect_supplies
 check_placement -verbose
 
-# Read the constraints again with the trees built, so that port delays count
-# from the registers' mean clock arrival, and time with propagated clocks
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Report the balance on the legal placement
+clock_offset
 
 write_reports_to 9_cts.clock.txt {
   report_clock_skew

@@ -12,7 +12,8 @@ load_stage $source_stage $corner
 set_layer_parasitics
 
 # Time a block with a built tree by its propagated clocks
-set tree_built [expr {[lindex [split $source_stage _] 0] >= 9}]
+set stage_number [lindex [split $source_stage _] 0]
+set tree_built [expr {$source_stage eq "final" || ([string is integer $stage_number] && $stage_number >= 9)}]
 if {$tree_built} {
   set ::clock_tree_built 1
 }
@@ -28,7 +29,16 @@ rename sdc_set_driving_cell set_driving_cell
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Take a routed stage's extracted parasitics, and estimate the others
+set spef $block_build/$source_stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {$source_stage eq "final"} {
+  utl::error FLW 70 "no extracted parasitics for the final stage ($spef)"
+} else {
+  estimate_parasitics -placement
+}
 
 set view_dir $block_build/views
 file mkdir $view_dir

@@ -10,11 +10,15 @@ set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints $func_sdc
 
-# Buffer the ports, then repair slew, capacitance and fanout
+# Buffer the ports, then repair slew, capacitance and fanout. Release the
+# case analysis on the test pins first, because buffer_ports and
+# repair_design pass over constant nets, and scan_en reaches every scan flop.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
 connect_supplies
+read_constraints $func_sdc
 
 # Legalize and record the slack that the netlist gives
 detailed_placement
