@@ -35,6 +35,8 @@ module cme_top (
     logic             core_rst_n;
     logic             ring_reset_n;
     logic             core_gate_test;
+    logic             unit_rst_n;
+    logic             gate_reset_q;
     logic             ring_gate_test;
     logic [7:0]       engine_rst_n_q;
 
@@ -129,8 +131,18 @@ module cme_top (
         .rst_n_sync (ring_reset_n)
     );
 
+    // Register the core reset once more for the units, and again inverted
+    // for the clock gates. The gates' test enables then come from a flop of
+    // their own with a fanout of a few dozen, because the gates are clocked
+    // early in the tree and the units' reset net is large. Both flops change
+    // on the same edge, so every gate is open exactly while its unit is reset.
+    always_ff @(posedge clk) begin
+        unit_rst_n   <= core_rst_n;
+        gate_reset_q <= ~core_rst_n;
+    end
+
     // Open every clock gate while a reset is active
-    assign core_gate_test = scan_en | ~core_rst_n;
+    assign core_gate_test = scan_en | gate_reset_q;
     assign ring_gate_test = scan_en | ~ring_reset_n;
 
     // Register the engine resets once after the synchronizer
@@ -149,7 +161,7 @@ module cme_top (
 
     fill_intake u_fill_intake (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (unit_rst_n),
         .gate_test    (core_gate_test),
         .fill_valid   (fill_valid),
         .fill_data    (fill_data),
@@ -170,7 +182,7 @@ module cme_top (
 
     cand_intake u_cand_intake (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (unit_rst_n),
         .gate_test       (core_gate_test),
         .cand_valid      (cand_valid),
         .cand_data       (cand_data),
@@ -193,7 +205,7 @@ module cme_top (
 
     pair_gen u_pair_gen (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (unit_rst_n),
         .gate_test    (core_gate_test),
         .start        (pairs_start),
         .list0_vector (list0_vector),
@@ -210,7 +222,7 @@ module cme_top (
 
     rank u_rank (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (unit_rst_n),
         .gate_test     (core_gate_test),
         .cost_valid    (cost_valid),
         .cost_data     (cost_data),
@@ -230,7 +242,7 @@ module cme_top (
 
     search_ctrl u_search_ctrl (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (unit_rst_n),
         .gate_test       (core_gate_test),
         .fill_done       (fill_done),
         .block_ready     (block_ready),
@@ -263,7 +275,7 @@ module cme_top (
 
     dispatch u_dispatch (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (unit_rst_n),
         .gate_test       (core_gate_test),
         .block_active    (block_active),
         .block_end       (block_end),
@@ -295,7 +307,7 @@ module cme_top (
 
     result_out u_result_out (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (unit_rst_n),
         .gate_test     (core_gate_test),
         .record_write  (record_write),
         .record_first  (record_first),
@@ -546,12 +558,12 @@ module cme_top (
     assign search_pair_at_pins  = |search_pair_pins;
     assign loop_step_done = step_fired & ~final_step;
 
-    assert property (@(posedge clk) disable iff (!core_rst_n) ~loop_step_done | $past(search_cost_at_pins, 2));
+    assert property (@(posedge clk) disable iff (!unit_rst_n) ~loop_step_done | $past(search_cost_at_pins, 2));
 
-    assert property (@(posedge clk) disable iff (!core_rst_n) ~$past(loop_step_done, 6) | (search_pair_at_pins | $past(search_pair_at_pins, 1) | $past(search_pair_at_pins, 2) | $past(search_pair_at_pins, 3) | $past(search_pair_at_pins, 4) | $past(search_pair_at_pins, 5)));
+    assert property (@(posedge clk) disable iff (!unit_rst_n) ~$past(loop_step_done, 6) | (search_pair_at_pins | $past(search_pair_at_pins, 1) | $past(search_pair_at_pins, 2) | $past(search_pair_at_pins, 3) | $past(search_pair_at_pins, 4) | $past(search_pair_at_pins, 5)));
 
-    assert property (@(posedge clk) disable iff (!core_rst_n) ~ranking_fired | $past(initial_cost_at_pins, 3));
+    assert property (@(posedge clk) disable iff (!unit_rst_n) ~ranking_fired | $past(initial_cost_at_pins, 3));
 
-    assert property (@(posedge clk) disable iff (!core_rst_n) ~$past(ranking_fired, 5) | (search_pair_at_pins | $past(search_pair_at_pins, 1) | $past(search_pair_at_pins, 2) | $past(search_pair_at_pins, 3) | $past(search_pair_at_pins, 4)));
+    assert property (@(posedge clk) disable iff (!unit_rst_n) ~$past(ranking_fired, 5) | (search_pair_at_pins | $past(search_pair_at_pins, 1) | $past(search_pair_at_pins, 2) | $past(search_pair_at_pins, 3) | $past(search_pair_at_pins, 4)));
 
 endmodule
