@@ -48,7 +48,6 @@ set sram_lib $lib_dir/$sram_master.lib
 
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
