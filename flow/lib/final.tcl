@@ -7,7 +7,7 @@ stage_banner "final database of $design"
 load_stage 12_route_eco slow
 
 # Fill every free site, as the rule deck expects
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fill_masters
 connect_supplies
 check_placement -verbose
