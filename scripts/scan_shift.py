@@ -225,9 +225,15 @@ def simulate(level, netlists, models, chains, out_dir, simulator, margin, thread
             raise ChainError("verilator is not installed")
         build = out_dir / "verilator"
         shutil.rmtree(build, ignore_errors=True)
+
+        # Compile the engine once for its eight copies, and the C++ at -O1,
+        # since most of the run time would otherwise go to the compiler
+        config = out_dir / "no_inline.vlt"
+        config.write_text('`verilator_config\nno_inline -module "cme_engine"\n')
         command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
-                   "--top-module", top, "-Mdir", str(build), "-j", str(threads), "-O3",
-                   "--x-assign", "unique", "--x-initial", "unique",
+                   "--top-module", top, "-Mdir", str(build), "-j", str(threads),
+                   "--MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
+                   "--x-assign", "unique", "--x-initial", "unique", str(config),
                    *map(str, models), *map(str, netlists), *map(str, harness)]
         say(f"building with Verilator, log in {out_dir / 'build.log'}")
         with open(out_dir / "build.log", "w") as stream:
