@@ -48,11 +48,6 @@ def tokens(text):
         yield token
 
 
-def net_key(name):
-    # Keep the backslash on escaped names: \a[0] and bit 0 of bus a are different nets
-    return name if name.startswith("\\") else name
-
-
 def parse_expression(items, ranges):
     """Turn the tokens of one connection into net keys, most significant first"""
     bits = []
@@ -94,7 +89,8 @@ def parse_expression(items, ranges):
             msb, lsb = ranges[token]
             step = -1 if msb >= lsb else 1
             return [f"{token}[{i}]" for i in range(msb, lsb + step, step)]
-        return [net_key(token)]
+        # Keep the backslash on an escaped name, since \a[0] and bit 0 of bus a are different nets
+        return [token]
 
     while position < len(items):
         if items[position] == ",":
@@ -152,7 +148,6 @@ def read_netlist(path, modules=None):
             for name in rest:
                 if name == ",":
                     continue
-                name = net_key(name)
                 if width:
                     module.ranges[name] = width
                 if keyword != "wire":
@@ -167,7 +162,7 @@ def read_netlist(path, modules=None):
             module.assigns.extend(zip(left, right))
             continue
         cell = keyword
-        name = net_key(body[1])
+        name = body[1]
         if body[2] != "(":
             raise NetlistError(f"{path}: cannot read statement '{' '.join(body[:6])}' in {module.name}")
         connections = {}
