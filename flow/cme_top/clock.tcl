@@ -34,16 +34,9 @@ if {[llength $engine_pins] != 8} {
 # wires estimated on M5
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
 connect_supplies
 
-# Note the register trees' roots on the port's net
-set top_loads {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend top_loads $iterm
-  }
-}
 
 proc place_buffer {name x y input_net} {
   global block buffer_master
@@ -57,9 +50,102 @@ proc place_buffer {name x y input_net} {
   return $output_net
 }
 
+proc delay_loads {name loads} {
+  global block dbu
+  set input_net [[lindex $loads 0] getNet]
+  set box [[[lindex $loads 0] getInst] getBBox]
+  set net [place_buffer $name [$box xMin] [expr {[$box yMin] + $dbu}] $input_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [$block findInst $name]
+}
+
+proc undo_delay {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Note the register trees' roots on the port's net
+set top_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend top_loads $iterm
+  }
+}
+
+# Time the trees as built
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+
+proc first_gate {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [sta::sta_to_db_inst $cell]
+    }
+    set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]]
+  }
+  return ""
+}
+
+proc gate_latencies {} {
+  estimate_parasitics -placement
+  set found [::clock_arrival::latencies [::clock_arrival::macros]]
+  set groups {}
+  dict for {pin corners} [dict get $found clk] {
+    dict lappend groups [first_gate $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $groups
+}
+
+# Pad the clock pin of every gate whose registers are clocked well ahead of
+# the latest group. The builder balances the gated subtrees by its own
+# estimate only, which left 130 ps between groups on the first top tree.
+set buffer_delay 22.0
+for {set round 0} {$round < 3} {incr round} {
+  set means {}
+  dict for {gate times} [gate_latencies] {
+    dict set means $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  puts [format "Gate groups %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $means]] $target]
+  set padded 0
+  dict for {gate mean} $means {
+    set count [expr {int(round(($target - $mean) / $buffer_delay))}]
+    if {$gate eq "" || $count < 1} {
+      continue
+    }
+    set loads [list [$gate findITerm CLK]]
+    for {set step 0} {$step < $count} {incr step} {
+      set loads [list [[delay_loads gate_clock_delay_${round}_${padded} $loads] findITerm A]]
+      incr padded
+    }
+  }
+  puts "Round $round added $padded gate delay buffers"
+  if {!$padded} {
+    break
+  }
 }
 
 # Buffer a clock wire from a point to another, first across then up or
@@ -154,40 +240,8 @@ proc clock_offset {} {
   return [expr {$top - $engines}]
 }
 
-# Add buffers in front of the later side, one at a time, until the top's
-# registers and the engines' registers are clocked nearest together
-proc delay_loads {name loads} {
-  global block dbu
-  set input_net [[lindex $loads 0] getNet]
-  set box [[[lindex $loads 0] getInst] getBBox]
-  set net [place_buffer $name [$box xMin] [expr {[$box yMin] + $dbu}] $input_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  return [$block findInst $name]
-}
-
-proc undo_delay {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-}
-
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
-
 # Delay the leaves of the earlier engines until every engine's clock pin
 # is within half a buffer of the latest
-set buffer_delay 22.0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set arrivals [engine_arrivals]
@@ -208,6 +262,8 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
+# Add buffers in front of the later side, one at a time, until the top's
+# registers and the engines' registers are clocked nearest together
 set offset [clock_offset]
 set added 0
 while {$added < 30 && $offset != 0} {

@@ -16,8 +16,13 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Repair slew and capacitance first, since the trees' buffers moved cells
+# away from the nets that placement had buffered
+repair_design
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 connect_supplies
 
 # Repair hold on the chains in the shift mode. OpenSTA passes no edge through
@@ -28,7 +33,7 @@ set_propagated_clock [all_clocks]
 suppress_message STA 1521
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 connect_supplies
 report_stage_timing 10_eco.shift
 

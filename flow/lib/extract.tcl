@@ -1,6 +1,13 @@
 # Parasitic extraction of a routed stage
 
 source $::env(FLOW_DIR)/lib/common.tcl
+
+# Extraction reads no constraints
+foreach name {FUNC_SDC SHIFT_SDC} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) ""
+  }
+}
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 
 set stage $::env(STAGE)
