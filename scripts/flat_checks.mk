@@ -1,6 +1,8 @@
 # Flat timing and clock skew across the hierarchy
 
-FLAT_STA ?= $(if $(shell command -v sta),sta -no_splash -exit,$(OPENROAD) -exit -no_init -no_splash)
+# OpenSTA links the engines as hierarchy and reads their SPEF in seconds,
+# where openroad needs link_design -hier and took 514 s for two SPEF files
+FLAT_STA ?= sta -no_splash -exit
 FLAT_THREADS ?= 2
 FLAT_DIR ?= $(BUILD)/flatsta
 FLAT_TOP_NETLIST ?= $(BUILD)/cme_top/final.v
@@ -12,7 +14,8 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT
 .PHONY: flat-checks flat-timing hier-skew flat-checks-selftest flat-inputs
 
 flat-inputs:
-	@missing=0; for file in $(FLAT_INPUTS); do \
+	@missing=0; command -v $(firstword $(FLAT_STA)) > /dev/null || { echo "FAIL: $(firstword $(FLAT_STA)) is not installed"; missing=1; }; \
+	for file in $(FLAT_INPUTS); do \
 	  if [ ! -r $$file ]; then echo "FAIL: $$file is missing; build the layout first"; missing=1; fi; \
 	done; exit $$missing
 

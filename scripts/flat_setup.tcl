@@ -60,14 +60,6 @@ foreach lib [concat [corner_libs $corner] [driver_libs $corner] [list $sram_lib]
   read_liberty $lib
 }
 
-# Give openroad the cell LEFs that its database needs to link
-if {[info commands ::ord::get_db] ne ""} {
-  read_lef $tech_lef
-  foreach lef $cell_lefs {
-    read_lef $lef
-  }
-  read_lef $sram_lef
-}
 progress "read the $corner Liberty"
 
 # Link the top with every engine as its netlist

@@ -25,7 +25,7 @@ proc check_arc {side kind from_pin to_pin transition delay} {
     lappend plain [expr {[get_property $edge delay_${side}_$rise_fall] * 1e-12}]
   }
   set plain [lsort -real -decreasing $plain]
-  if {![llength $plain] || [lindex $plain 0] < 1e-12} {
+  if {![llength $plain] || [lindex $plain 0] < 0.05e-12} {
     return
   }
   set factor [dict get [expr {$side eq "max" ? $late_factor : $early_factor}] $kind]
@@ -163,11 +163,25 @@ foreach level $levels {
 }
 progress "timed each level's endpoints"
 
-# Check the SRAM derate on paths from the first engine's SRAMs
-set srams [get_cells -filter "ref_name==fakeram_256x64" u_engine_0/*]
-foreach side {max min} {
-  foreach path_end [worst_ends $side -from $srams] {
-    check_path_derates $side $path_end
+# Check the SRAM derate on one SRAM of each engine from the arrivals at
+# its pins, which exist even where scan shift blocks the SRAM's paths
+set clocked_srams 0
+for {set index 0} {$index < $engine_count} {incr index} {
+  set sram [lindex [get_cells -filter "ref_name==fakeram_256x64" u_engine_$index/*] 0]
+  if {$sram eq ""} continue
+  set clock_pin [get_pins "[get_full_name $sram]/clk"]
+  set output [get_pins "[get_full_name $sram]/rd_out\[0\]"]
+  foreach side {max min} {
+    set clock_path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise $side]
+    if {$clock_path ne "NULL"} {
+      incr clocked_srams
+    }
+    foreach rise_fall {rise fall} {
+      set output_path [sta::vertex_worst_arrival_path_rf [lindex [$output vertices] 0] $rise_fall $side]
+      if {$clock_path eq "NULL" || $output_path eq "NULL"} continue
+      check_arc $side sram $clock_pin $output [expr {$rise_fall eq "rise" ? "^" : "v"}] \
+        [expr {[$output_path arrival] - [$clock_path arrival]}]
+    }
   }
 }
 
@@ -184,7 +198,9 @@ foreach level {top engine} {
       foreach miss [lrange $misses 0 9] {
         lappend derate_lines "  $miss"
       }
-      if {!$count} {
+      if {$kind eq "sram" && !$clocked_srams} {
+        lappend derate_lines "  no SRAM clock pin has an arrival in $mode mode, so no SRAM arc is timed"
+      } elseif {!$count} {
         fail "derates: no $key arc sampled"
       } elseif {[llength $misses]} {
         fail "derates: [llength $misses] of $count $key arcs not derated by [dict get [expr {$side eq "max" ? $late_factor : $early_factor}] $kind]"

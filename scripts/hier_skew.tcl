@@ -47,7 +47,9 @@ proc group_of {pin_name} {
   return [expr {[regexp {^(u_engine_[0-9]+)/} $pin_name -> engine] ? $engine : "top"}]
 }
 
-# Measure every register and SRAM clock pin
+# Measure every register and SRAM clock pin once arrivals are found
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
 set group_latencies {}
 set pin_latency {}
 set missing 0
