@@ -244,7 +244,7 @@ top-place: $(TOP)/8_place.odb $(TOP)/reports/8_place.png
 $(eval $(call stage_rule,cme_top,$(TOP),9_cts,$(TOP)/8_place.odb,flow/cme_top/clock.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(ENGINE_VIEWS)/cme_engine.lef $(MACRO_LIBS_slow_cme_top) $(MACRO_LIBS_fast_cme_top)))
 $(eval $(call stage_rule,cme_top,$(TOP),10_eco,$(TOP)/9_cts.odb,flow/cme_top/eco.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(ENGINE_VIEWS)/cme_engine.lef $(MACRO_LIBS_slow_cme_top) $(MACRO_LIBS_fast_cme_top)))
 
-$(eval $(call stage_rule,cme_top,$(TOP),11_route,$(TOP)/10_eco.odb,flow/lib/route.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS)))
+$(eval $(call stage_rule,cme_top,$(TOP),11_route,$(TOP)/10_eco.odb,flow/cme_top/route.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS)))
 
 # The engine's GDS fills its cells; the SRAMs stay black boxes
 $(eval $(call finish_rules,cme_top,$(TOP),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS),$(ENGINE)/final.gds,fakeram_.*))

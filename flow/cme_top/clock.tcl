@@ -50,11 +50,14 @@ proc place_buffer {name x y input_net} {
   return $output_net
 }
 
-proc delay_loads {name loads} {
+proc delay_loads {name loads {location {}}} {
   global block dbu
   set input_net [[lindex $loads 0] getNet]
-  set box [[[lindex $loads 0] getInst] getBBox]
-  set net [place_buffer $name [$box xMin] [expr {[$box yMin] + $dbu}] $input_net]
+  if {$location eq ""} {
+    set box [[[lindex $loads 0] getInst] getBBox]
+    set location [list [$box xMin] [expr {[$box yMin] + $dbu}]]
+  }
+  set net [place_buffer $name {*}$location $input_net]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
@@ -78,6 +81,49 @@ proc undo_delay {inst} {
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Buffer a clock wire from a point to another, first across then up or
+# down, with a repeater at most every span um
+proc buffer_wire {name from to input_net span} {
+  global dbu
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / ($span * $dbu))))}]
+  set net $input_net
+  for {set step 1} {$step <= $count} {incr step} {
+    set along [expr {double($step) / $count * $length}]
+    set across [expr {abs($x1 - $x0)}]
+    if {$along <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
+    }
+    set net [place_buffer ${name}_$step $x $y $net]
+  }
+  return $net
+}
+
+# Buffer the wire from the port to each root of the register trees that
+# lies far from it, since the builder leaves that wire bare
+set port_box [[$block findBTerm clk] getBBox]
+set port_point [list [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}]]
+set roots 0
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set box [[$iterm getInst] getBBox]
+  set root_point [list [$box xMin] [$box yMin]]
+  set distance [expr {abs([lindex $root_point 0] - [lindex $port_point 0]) + abs([lindex $root_point 1] - [lindex $port_point 1])}]
+  if {$distance > 60 * $dbu} {
+    $iterm disconnect
+    $iterm connect [buffer_wire top_clock_root_$roots $port_point $root_point $clock_net 100]
+    incr roots
+  }
 }
 
 # Note the register trees' roots on the port's net
@@ -148,30 +194,6 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# Buffer a clock wire from a point to another, first across then up or
-# down, with a repeater at most every span um
-proc buffer_wire {name from to input_net span} {
-  global dbu
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil(double($length) / ($span * $dbu))))}]
-  set net $input_net
-  for {set step 1} {$step <= $count} {incr step} {
-    set along [expr {double($step) / $count * $length}]
-    set across [expr {abs($x1 - $x0)}]
-    if {$along <= $across} {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]
-    }
-    set net [place_buffer ${name}_$step $x $y $net]
-  }
-  return $net
-}
-
 # Build the engine branch along the strip north of the array: a buffered
 # wire from the port to the middle, a buffer over each half and over each
 # column, and a leaf just north of each engine's clock pin
@@ -185,8 +207,6 @@ proc engine_position {index} {
 }
 set spine_y [expr {[lindex [engine_position 0] 1] + 3 * $dbu}]
 set center_x [expr {([lindex [engine_position 1] 0] + [lindex [engine_position 2] 0]) / 2}]
-set port_box [[$block findBTerm clk] getBBox]
-set port_point [list [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}]]
 set root_net [place_buffer engine_clock_root {*}$port_point $clock_net]
 set branch_driver [$block findInst engine_clock_root]
 set center_net [buffer_wire engine_clock_trunk $port_point [list $center_x $spine_y] $root_net 100]
@@ -272,7 +292,7 @@ while {$added < 30 && $offset != 0} {
     set inst [delay_loads engine_clock_delay_$added [list [$branch_driver findITerm A]]]
     set branch_driver $inst
   } else {
-    set inst [delay_loads top_clock_delay_$added $top_loads]
+    set inst [delay_loads top_clock_delay_$added $top_loads $port_point]
     set top_loads [list [$inst findITerm A]]
   }
   incr added

@@ -7,6 +7,10 @@ source $::env(FLOW_DIR)/cme_top/setup.tcl
 stage_banner "timing repair of $design after the clock tree"
 load_stage 9_cts
 set_layer_parasitics
+
+# Estimate clock wires on M5 as the tree stage did. The platform's average
+# wire is about three times as resistive and skews the long top branches.
+set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 

@@ -1,0 +1,49 @@
+# Top routing
+
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/cme_top/setup.tcl
+
+stage_banner "routing of $design"
+load_stage 10_eco
+set_layer_parasitics
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+
+# Route signals from M2 and clocks from M4 up to M7, keeping a quarter of
+# every layer's capacity in reserve
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/11_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 11_route.global
+
+# Repair what the global routes show. Nets to the south row of engines
+# turn through the channels, so the wires are much longer than placement
+# estimated, and the fill bus fans out to all eight engines.
+proc legalize_and_reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  connect_supplies
+  global_route -end_incremental -congestion_report_file $::report_dir/11_route.incremental.rpt
+  estimate_parasitics -global_routing
+}
+
+repair_design
+legalize_and_reroute
+repair_timing -setup -setup_margin 0
+legalize_and_reroute
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+legalize_and_reroute
+repair_timing -setup -setup_margin 0
+legalize_and_reroute
+check_placement -verbose
+report_stage_timing 11_route.repaired
+
+# Route in detail, within the layers set above
+detailed_route -output_drc $report_dir/11_route.drc.rpt -verbose 1
+connect_supplies
+
+save_stage 11_route
+write_def $block_build/11_route.def
