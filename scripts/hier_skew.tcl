@@ -20,7 +20,7 @@ if {[info exists ::env(HIER_SKEW_TEST_DELAY)] && $::env(HIER_SKEW_TEST_DELAY) ne
     if {[$driver is_hierarchical] || [get_property $driver direction] ne "output"} continue
     foreach load [get_pins -of_objects [get_nets $engine/clk]] {
       if {![$load is_hierarchical]} {
-        set_annotated_delay -net -from $driver -to $load $delay
+        set_assigned_delay -net -from $driver -to $load $delay
         progress "test delay of $delay ps from [get_full_name $driver] to [get_full_name $load]"
       }
     }
