@@ -328,8 +328,10 @@ def parse_power(log, windows, corners):
             match = re.match(r"^\s*([a-z_ ]+?)\s+(\d+)\s*$", line)
             if match:
                 counts[match.group(1)] = int(match.group(2))
-        if "saif" not in counts or "unannotated" not in counts:
-            return None, f"cannot read the activity annotation report for {window}"
+        if not counts or any(key not in ("saif", "unannotated", "clock", "constant", "input", "user", "vcd",
+                                         "propagated", "default", "unknown") for key in counts):
+            return None, f"cannot read the activity annotation report for {window}: {counts}"
+        counts.setdefault("saif", 0)
         for corner in corners:
             section = re.search(rf"=== power {window} {corner}\n(.*?)=== sram {window} {corner}\n(.*?)=== end",
                                 text, re.DOTALL)
@@ -434,11 +436,12 @@ def main():
         (out / "windows.json").write_text(json.dumps(windows))
 
         # Build the flat netlist with the bench and the activity writer. Only
-        # the netlists' own nets are traced, which keeps the model small
-        # enough to compile, and the pins take their nets' activity later.
+        # the netlists' own nets are traced, and the engine is compiled once
+        # for its eight copies, which keeps the model small enough to compile.
+        # The pins take their nets' activity later.
         gate_dir = out / "gate"
         config = out / "trace.vlt"
-        config.write_text("`verilator_config\n" + "".join(
+        config.write_text("`verilator_config\n" + 'no_inline -module "cme_engine"\n' + "".join(
             f'tracing_off -file "{path}"\n' for path in [*models, sram_model]))
         code = run(["verilator", "--cc", "--exe", "--build", *verilator_flags(args.jobs),
                     "--trace-saif", "--trace-underscore", "--top-module", "cme_top_tb",
