@@ -81,7 +81,36 @@ dict for {name net} $nets {
 }
 puts "Routing [dict size $nets] nets of $changed new or changed cells again"
 global_route -end_incremental -congestion_report_file $report_dir/12_route_eco.congestion.rpt
-detailed_route -output_drc $report_dir/12_route_eco.drc.rpt -verbose 1
+# The router can stop on a pin without an access point on a cell that the
+# repair did not touch. Drop the wires of that cell's nets and route again.
+for {set attempt 0} {$attempt < 6} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/12_route_eco.drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Pin (\S+)/\S+ does not have access point} $log -> name]} {
+    error $message
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 90 "no instance $name for the pin without access"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Routing the nets of $name again after DRT-1231"
+}
+if {$failed} {
+  error $message
+}
 connect_supplies
 
 save_stage 12_route_eco
