@@ -25,8 +25,8 @@ check() {
 # Check the reference model
 check model python3 model/test_model.py
 
-# Run the benches and mutants of both levels beside the engine flow
-signoff run signoff/cme_engine.toml --only lock,design,bench,mutants --out "$out/engine_function" \
+# Run the benches, their coverage and mutants of both levels beside the engine flow
+signoff run signoff/cme_engine.toml --only lock,design,bench,coverage,mutants --out "$out/engine_function" \
     > "$out/engine_function.log" 2>&1 &
 engine_function=$!
 
@@ -45,7 +45,7 @@ else
     failures+=(engine_function)
 fi
 
-check top_function signoff run signoff/cme_top.toml --only lock,design,bench,mutants --out "$out/top_function"
+check top_function signoff run signoff/cme_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 
 # Hold both levels' constraints to the limits before routing
 check engine_early signoff run signoff/cme_engine.toml --early build/cme_engine/7_gpl.odb --out "$out/engine_early"
