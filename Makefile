@@ -306,6 +306,9 @@ engine-handoff: $(HANDOFF)/cme_engine/stamp
 top-handoff: $(HANDOFF)/cme_top/stamp
 handoff: engine-handoff top-handoff
 
+# The project's own checks, run by make signoff after the command
+include scripts/sim_checks.mk scripts/flat_checks.mk scripts/target_checks.mk
+
 # Both levels to GDS, the sign-off command on each, then the own checks
 signoff: handoff
 	scripts/signoff.sh
