@@ -52,6 +52,10 @@ set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}
 sta::set_thread_count $threads
 progress "flat $mode mode at the $corner corner, $threads threads"
 
+# Silence the note that clk and ring_clk share no period, since the SDC
+# bounds their crossings with set_max_delay
+suppress_msg 1010
+
 # Read the corner's Liberty
 source $::env(FLOW_DIR)/lib/platform.tcl
 suppress_msg 1212
@@ -59,7 +63,6 @@ define_corners $corner
 foreach lib [concat [corner_libs $corner] [driver_libs $corner] [list $sram_lib]] {
   read_liberty $lib
 }
-
 progress "read the $corner Liberty"
 
 # Link the top with every engine as its netlist
