@@ -1,0 +1,251 @@
+Flat timing across the hierarchy
+================================
+
+The sign-off command times the top with each engine as its Liberty view, so
+its slack leaves out the paths inside the engines and the skew between the
+top's clock tree and the engines' trees. Two scripts of the project time the
+whole design flat instead. ``make flat-checks`` runs both, and ``make
+flat-checks-selftest`` shows that each fails on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - What it checks
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - Setup and hold in the func and shift modes at the slow and fast
+       corners, four OpenSTA sessions of two threads each
+   * - ``hier-skew``
+     - ``scripts/hier_skew.tcl``
+     - Clock latency of the top's registers and of every engine copy's
+       registers and SRAMs in func mode at both corners
+   * - ``flat-checks-selftest``
+     - both
+     - A 600 ps clock, an engine copy without parasitics, and 300 ps of
+       extra clock delay into ``u_engine_3``, each of which must fail
+
+Both scripts share ``scripts/flat_setup.tcl``. It links ``cme_top`` from
+``build/cme_top/final.v`` with all eight ``u_engine_N`` as the netlist in
+``build/cme_engine/final.v``, reads ``build/cme_top/final.spef`` and the
+engine's ``final.spef`` once for each copy (``read_spef -path u_engine_N``),
+and reads the top's SDC of the mode after ``set ::clock_tree_built 1``,
+with propagated clocks. Each session fails on a link warning or a cell
+without a model, on an engine that is not its netlist, on a loaded net that
+is not fully annotated, on any setup or hold violation, on a derate that
+does not apply, and on a missing report. Reports go to
+``build/flatsta/flat_timing/MODE_CORNER/`` and ``build/flatsta/hier_skew/CORNER/``.
+
+Setup of the flat session
+-------------------------
+
+Four things differ from timing one level, and the scripts handle them as
+follows.
+
+* The SDC's ``at_mean_arrival`` takes the mean over every register in the
+  session. Flat, that includes the 41,000 engine registers, and the
+  reference pin of the top's port budgets moved to
+  ``u_engine_7/fill_data_q[6]_reg/CLK``. The setup script therefore lets the
+  SDC see only the top's own registers, as the top's own timing does, and
+  the reference became ``eng_pair_tag[35]_reg/CLK``.
+* The SDC's port loads are timed wrongly on nets annotated before them, so
+  every SPEF is read again after the SDC. Reading the top's SPEF alone again
+  undoes OpenSTA's joins at the engine pins (1,273 partially annotated
+  drivers with one engine read, 1,430 after the top's SPEF was read again),
+  so the engines' files follow the top's.
+* The top's SDC does not widen the SRAM's delays, because the top has no
+  SRAM of its own. The setup script sets the engine constraints' 10% on
+  ``fakeram_256x64`` and the flat timing checks it.
+* A clock tree's dummy loads (``clkload*``) drive no net and count as
+  unannotated drivers in ``report_parasitic_annotation``. They are left out,
+  and every other unannotated or partially annotated driver fails.
+
+The derates are checked on the data arcs of the worst ten paths of each
+check, of the worst path into each level and inside each engine, and on one
+SRAM of each engine from the arrivals at its clock and output pins. Each arc's
+delay on the path, divided by the graph's underated delay, must be 1.05 late
+and 0.95 early (1.10 and 0.90 for the SRAM). In scan shift no clock reaches
+the SRAMs, so no SRAM arc is timed there and the report says so.
+
+Skew bound
+----------
+
+The engine constraints give the top 500 ps of the 909 ps cycle at every
+engine pin, counted from the engine's mean clock arrival. The specification
+(section Engine port budgets) estimates the top's own use at 210 to 310 ps for
+its register and 400 um of repeated wire, which leaves at least 190 ps for
+detours and for skew. The sign-off clock rule lets an ASAP7 port register sit
+5% of the period (45 ps) or 30 ps from its level's mean, whichever is larger.
+Therefore:
+
+* the mean latency of each engine's registers must be within 190 - 45 =
+  145 ps of the top's mean, and
+* each register pair with a path across an engine pin (top register to engine
+  port register, engine output register to top register) must be within
+  190 ps.
+
+Runs
+----
+
+No ``final.v`` or ``final.spef`` of either level existed while these runs
+were made. They ran on development inputs, and their figures are not sign-off
+figures:
+
+* top: a netlist written from ``build/cme_top/9_cts.odb`` (clock tree, before
+  repair and routing) with parasitics from ``estimate_parasitics -placement``
+  written to SPEF,
+* engine: a netlist written from ``build/cme_engine/11_route.odb`` with its
+  extraction ``11_route.spef`` (routed, before the route repair).
+
+Run B is ``make flat-checks`` at commit ``6a5404d``, with the inputs above
+given through ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_ENGINE_NETLIST``
+and ``FLAT_ENGINE_SPEF``.
+
+.. list-table:: Run B, flat timing (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Violating
+     - Hold WNS
+     - Hold TNS
+     - Violating
+   * - func
+     - slow
+     - -440.1
+     - -58,044
+     - 509
+     - -306.0
+     - -107,643
+     - 916
+   * - func
+     - fast
+     - -138.7
+     - -139
+     - 1
+     - -232.0
+     - -94,094
+     - 1,231
+   * - shift
+     - slow
+     - +133.8
+     - 0
+     - 0
+     - -52.0
+     - -87
+     - 4
+   * - shift
+     - fast
+     - +266.1
+     - 0
+     - 0
+     - -82.9
+     - -348
+     - 6
+
+Every session also failed its annotation check on two drivers of
+``scan_out[0]``, whose net the estimated top SPEF names differently (OpenSTA:
+``net scan_out[0] not found``). All derate samples passed (func slow: 677 arcs,
+none off). The worst setup path runs from ``fill_valid`` to the clock gate
+``u_fill_intake.u_gate_capture.u_icg``, and the worst hold paths are the
+top's capture of ``u_engine_5/cost_data`` in ``cost_data[106]_reg``. Both are
+at the top, which was not yet repaired or routed.
+
+Inside the engines, the slow corner leaves every copy +29.3 ps of setup, and
+the fast corner leaves -8.9 to -16.4 ps of hold in every copy, which the
+engine's route repair has not yet seen in this input. Paths from the top into
+``u_engine_0`` miss setup by up to 149.7 ps at the slow corner.
+
+.. list-table:: Run B, mean register clock latency less the top's (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Top mean
+     - u_engine_0
+     - u_engine_1
+     - u_engine_2
+     - u_engine_3
+     - u_engine_4
+     - u_engine_5
+     - u_engine_6
+     - u_engine_7
+   * - slow
+     - 1,015.2
+     - -251.3
+     - -170.6
+     - -60.5
+     - -54.7
+     - -198.9
+     - -220.2
+     - -161.6
+     - -65.7
+   * - fast
+     - 658.5
+     - -165.9
+     - -125.9
+     - -45.7
+     - -26.9
+     - -95.6
+     - -114.8
+     - -101.6
+     - -0.2
+
+At the slow corner six engine copies are clocked more than 145 ps ahead of
+the top's mean, and the worst pair is 297.5 ps, from
+``u_engine_6/cost_data[8]_reg`` to the top's ``cost_data[128]_reg``. The
+top's own registers spread from 795 to 1,192 ps there. The top's tree
+drives each engine's clock pin from one of its leaf nets, and nothing in the
+tree accounts for the insertion delay inside the engine.
+
+An earlier run on the engine database of the previous routing showed a
+44,875-load ``scan_en`` net from the top port into every engine without a
+buffer. OpenSTA carries its slew (400 ns at the pins) through the clock
+gates' enable OR gates although ``scan_en`` is held at 0, which cost an
+engine path 900 ps. Run B shows no such path.
+
+Run time and memory
+-------------------
+
+The flat design holds 310,494 leaf cells (18,470 at the top and 36,619 in each
+engine). One session peaked at 3.9 GB in func mode and 2.6 GB in shift mode.
+The func sessions took 417 to 432 s and the shift sessions 297 to 303 s with
+all four running together. Reading the SDC and the SPEF files again takes
+about 170 s of that, because the mean clock arrival times the whole design. The two skew sessions
+took 337 and 354 s. ``make flat-checks`` took 787 s, and its four timing sessions
+together peaked at about 15.6 GB.
+
+Self-test
+---------
+
+``make flat-checks-selftest`` was run on the same inputs at commit
+``6a5404d`` and took 377 s. Each bad input failed for its own reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Line of the failing session
+   * - The func SDC with a 600 ps clock
+     - ``FAIL: setup: WNS -749.1 ps, 12702 violating endpoints``
+   * - No SPEF for ``u_engine_3``
+     - ``FAIL: annotation: 36605 unannotated drivers of loaded nets``
+   * - 300 ps on the clock wire into ``u_engine_3`` (it was 54.7 ps ahead of the top's mean)
+     - ``FAIL: skew: the mean of u_engine_3 is 211.0 ps from the top's, over 144.6 ps``
+
+Since the development inputs fail the checks anyway, the self-test looks for
+the failure line of each bad input, not the exit code alone, and fails if a
+session passes.
+
+Not run
+-------
+
+The targets were not run on the final files of either level, which did not
+exist. Figures for the top at the clock-tree stage with estimated wires say
+little about sign-off, and the top's figures above will change with its
+repair and routing. OpenROAD can link the engines as hierarchy only with
+``link_design -hier``, which it marks as in development, and it took 514 s to
+read the top's SPEF and one engine's, so the scripts require OpenSTA
+(``sta``).
