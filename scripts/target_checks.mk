@@ -10,6 +10,7 @@ FINAL_ENGINE_V ?= $(BUILD)/cme_engine/final.v
 FINAL_TOP_V ?= $(BUILD)/cme_top/final.v
 FINAL_ENGINE_SPEF ?= $(BUILD)/cme_engine/final.spef
 FINAL_TOP_SPEF ?= $(BUILD)/cme_top/final.spef
+IDLE_POWER_OUT ?= build/targets/idle_power
 
 .PHONY: target-checks check-final slvt-share idle-power target-checks-selftest
 
@@ -38,7 +39,7 @@ idle-power:
 	$(call require_files,$(FINAL_ENGINE_V) $(FINAL_TOP_V) $(FINAL_ENGINE_SPEF) $(FINAL_TOP_SPEF))
 	@mkdir -p $(TARGET_CHECKS)
 	$(PYTHON3) scripts/idle_power.py --top-netlist $(FINAL_TOP_V) --engine-netlist $(FINAL_ENGINE_V) \
-	  --top-spef $(FINAL_TOP_SPEF) --engine-spef $(FINAL_ENGINE_SPEF) --out build/targets/idle_power \
+	  --top-spef $(FINAL_TOP_SPEF) --engine-spef $(FINAL_ENGINE_SPEF) --out $(IDLE_POWER_OUT) \
 	  2>&1 | tee $(TARGET_CHECKS)/idle_power.log
 
 # Each check must fail on a doctored input. The idle power step reuses the
@@ -53,13 +54,13 @@ target-checks-selftest:
 	@echo "Expecting idle-power to fail with a 1% limit"
 	@if $(PYTHON3) scripts/idle_power.py --reuse --limit 1 --top-netlist $(FINAL_TOP_V) \
 	  --engine-netlist $(FINAL_ENGINE_V) --top-spef $(FINAL_TOP_SPEF) --engine-spef $(FINAL_ENGINE_SPEF) \
-	  --out build/targets/idle_power > $(TARGET_CHECKS)/idle_power_selftest_limit.log 2>&1; then \
+	  --out $(IDLE_POWER_OUT) > $(TARGET_CHECKS)/idle_power_selftest_limit.log 2>&1; then \
 	  echo "idle_power self-test: FAIL, a 1% limit passed"; exit 1; \
 	else grep -E "^(PASS|FAIL)" $(TARGET_CHECKS)/idle_power_selftest_limit.log; fi
 	@echo "Expecting idle-power to fail with the activity read into a scope that does not exist"
 	@if $(PYTHON3) scripts/idle_power.py --reuse --saif-scope cme_top_tb/no_such_dut --top-netlist $(FINAL_TOP_V) \
 	  --engine-netlist $(FINAL_ENGINE_V) --top-spef $(FINAL_TOP_SPEF) --engine-spef $(FINAL_ENGINE_SPEF) \
-	  --out build/targets/idle_power > $(TARGET_CHECKS)/idle_power_selftest_scope.log 2>&1; then \
+	  --out $(IDLE_POWER_OUT) > $(TARGET_CHECKS)/idle_power_selftest_scope.log 2>&1; then \
 	  echo "idle_power self-test: FAIL, unannotated activity passed"; exit 1; \
 	else grep -E "^(PASS|FAIL)" $(TARGET_CHECKS)/idle_power_selftest_scope.log; fi
 	@echo "target-checks-selftest: PASS, every check failed on its doctored input"
