@@ -131,7 +131,9 @@ a changing ``ctx_diffwtd``.
        block 0.40% (1,256 of 310,462), limit 35%
      - Pass
    * - Activity annotation
-     - 1,062,394 of 1,064,534 pins (99.80%) in both windows
+     - 1,062,394 of 1,064,534 pins (99.80%) in both windows. The 2,140 left
+       are the unconnected outputs of the clock tree's dummy loads
+       (``clkload*/Y``).
      - Pass
    * - Idle over full load, slow
      - 8.510 mW over 72.793 mW, 11.69%
@@ -165,10 +167,11 @@ Self-tests
      - Doctored input
      - Result
    * - ``check_final.py --self-test``
-     - One pin moved to the south edge, a VDD pin added on M4 and a piece of
-       a signal net added on M7 (engine) or M8 (top), in memory. In the
-       engine the west SRAM turned to R0 and every fifth cell removed; in
-       the top ``u_engine_1`` moved 3 um east and ``u_engine_6`` turned to MX
+     - In memory, one pin moved to the south edge, a VDD pin added on M4
+       and a piece of a signal net added on M7 (engine) or M8 (top). The
+       engine's west SRAM is also turned to R0 and every fifth cell
+       removed. At the top ``u_engine_1`` is moved 3 um east and
+       ``u_engine_6`` turned to MX.
      - Every doctored check failed, for example utilization 42.19% and
        channels 7.320 to 132.960 um
    * - ``slvt_share.py --self-test``
