@@ -484,7 +484,7 @@ def main():
                POWER_WINDOWS=" ".join(f"{window}_pins" for window in WINDOWS), SAIF_DIR=str(out),
                SAIF_SCOPE=args.saif_scope, TOP_NETLIST=args.top_netlist, ENGINE_NETLIST=args.engine_netlist,
                TOP_SPEF=args.top_spef, ENGINE_SPEF=args.engine_spef, TOP_SDC=args.sdc)
-    code = run(["sta", "-no_init", "-no_splash", "-exit", ROOT / "scripts/idle_power.tcl"], out / "power.log",
+    code = run([os.environ.get("STA", "sta"), "-no_init", "-no_splash", "-exit", ROOT / "scripts/idle_power.tcl"], out / "power.log",
                env=env, timeout=3 * 3600)
     if code != 0:
         tail(out / "power.log")

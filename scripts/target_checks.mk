@@ -14,38 +14,49 @@ IDLE_POWER_OUT ?= build/targets/idle_power
 
 .PHONY: target-checks check-final slvt-share idle-power target-checks-selftest
 
-target-checks: check-final slvt-share idle-power
-
 # Stop with a clear message when a final file is missing, rather than rebuild it
-define require_files
-	@for file in $(1); do \
-	  if [ ! -f $$file ]; then echo "$@: FAIL, $$file is missing (build the layout first)"; exit 1; fi; \
-	done
-endef
+require_files = for file in $(1); do \
+  if [ ! -f $$file ]; then echo "$(2): FAIL, $$file is missing (build the layout first)"; exit 1; fi; \
+  done
+
+CHECK_FINAL = $(call require_files,$(FINAL_ENGINE_ODB) $(FINAL_TOP_ODB),check-final) && \
+  mkdir -p $(TARGET_CHECKS) && \
+  $(OPENROAD) -exit -no_init -no_splash -python scripts/check_final.py \
+  --engine $(FINAL_ENGINE_ODB) --top $(FINAL_TOP_ODB) 2>&1 | tee $(TARGET_CHECKS)/check_final.log
+
+SLVT_SHARE = $(call require_files,$(FINAL_ENGINE_ODB) $(FINAL_TOP_ODB),slvt-share) && \
+  mkdir -p $(TARGET_CHECKS) && \
+  $(OPENROAD) -exit -no_init -no_splash -python scripts/slvt_share.py \
+  --engine $(FINAL_ENGINE_ODB) --top $(FINAL_TOP_ODB) 2>&1 | tee $(TARGET_CHECKS)/slvt_share.log
+
+IDLE_POWER = $(call require_files,$(FINAL_ENGINE_V) $(FINAL_TOP_V) $(FINAL_ENGINE_SPEF) $(FINAL_TOP_SPEF),idle-power) && \
+  mkdir -p $(TARGET_CHECKS) && \
+  STA=$(STA) $(PYTHON3) scripts/idle_power.py --top-netlist $(FINAL_TOP_V) --engine-netlist $(FINAL_ENGINE_V) \
+  --top-spef $(FINAL_TOP_SPEF) --engine-spef $(FINAL_ENGINE_SPEF) --out $(IDLE_POWER_OUT) \
+  2>&1 | tee $(TARGET_CHECKS)/idle_power.log
 
 check-final:
-	$(call require_files,$(FINAL_ENGINE_ODB) $(FINAL_TOP_ODB))
-	@mkdir -p $(TARGET_CHECKS)
-	$(OPENROAD) -exit -no_init -no_splash -python scripts/check_final.py \
-	  --engine $(FINAL_ENGINE_ODB) --top $(FINAL_TOP_ODB) 2>&1 | tee $(TARGET_CHECKS)/check_final.log
+	@$(CHECK_FINAL)
 
 slvt-share:
-	$(call require_files,$(FINAL_ENGINE_ODB) $(FINAL_TOP_ODB))
-	@mkdir -p $(TARGET_CHECKS)
-	$(OPENROAD) -exit -no_init -no_splash -python scripts/slvt_share.py \
-	  --engine $(FINAL_ENGINE_ODB) --top $(FINAL_TOP_ODB) 2>&1 | tee $(TARGET_CHECKS)/slvt_share.log
+	@$(SLVT_SHARE)
 
 idle-power:
-	$(call require_files,$(FINAL_ENGINE_V) $(FINAL_TOP_V) $(FINAL_ENGINE_SPEF) $(FINAL_TOP_SPEF))
-	@mkdir -p $(TARGET_CHECKS)
-	$(PYTHON3) scripts/idle_power.py --top-netlist $(FINAL_TOP_V) --engine-netlist $(FINAL_ENGINE_V) \
-	  --top-spef $(FINAL_TOP_SPEF) --engine-spef $(FINAL_ENGINE_SPEF) --out $(IDLE_POWER_OUT) \
-	  2>&1 | tee $(TARGET_CHECKS)/idle_power.log
+	@$(IDLE_POWER)
+
+# Run every check even when an earlier one fails, and fail at the end
+target-checks:
+	@failed=""; \
+	( $(CHECK_FINAL) ) || failed="$$failed check-final"; \
+	( $(SLVT_SHARE) ) || failed="$$failed slvt-share"; \
+	( $(IDLE_POWER) ) || failed="$$failed idle-power"; \
+	if [ -n "$$failed" ]; then echo "target-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "target-checks: PASS"
 
 # Each check must fail on a doctored input. The idle power step reuses the
 # activity of the last idle-power run, so run that first.
 target-checks-selftest:
-	$(call require_files,$(FINAL_ENGINE_ODB) $(FINAL_TOP_ODB))
+	@$(call require_files,$(FINAL_ENGINE_ODB) $(FINAL_TOP_ODB),$@)
 	@mkdir -p $(TARGET_CHECKS)
 	$(OPENROAD) -exit -no_init -no_splash -python scripts/check_final.py --self-test \
 	  --engine $(FINAL_ENGINE_ODB) --top $(FINAL_TOP_ODB) 2>&1 | tee $(TARGET_CHECKS)/check_final_selftest.log
