@@ -11,10 +11,12 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 
-# Route signals from M2 and clocks from M4 up to M7, keeping a quarter of
-# every layer's capacity in reserve
+# Route signals from M2 and clocks from M4 up to M7. Keep less in reserve
+# than in the engine, because every net to the south row of engines shares
+# the 10 um channels, and a trial with a quarter in reserve needed all 30
+# congestion iterations.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment $signal_layers 0.15
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/11_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 11_route.global
@@ -30,13 +32,10 @@ proc legalize_and_reroute {} {
   estimate_parasitics -global_routing
 }
 
+# Timing is repaired after detailed routing from the extracted parasitics,
+# since repair_timing on global-route parasitics made no progress in 14
+# minutes on a trial top.
 repair_design
-legalize_and_reroute
-repair_timing -setup -setup_margin 0
-legalize_and_reroute
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
-legalize_and_reroute
-repair_timing -setup -setup_margin 0
 legalize_and_reroute
 check_placement -verbose
 report_stage_timing 11_route.repaired
