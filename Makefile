@@ -194,7 +194,7 @@ $(2)/stamps/abstract: $(2)/$(ABSTRACT_STAGE).odb $(if $(filter final,$(ABSTRACT_
 $(2)/views/$(1).lef: $(2)/stamps/abstract
 	@for corner in $(CORNERS); do \
 	  echo "Writing the $$$$corner view of $(1) from $(ABSTRACT_STAGE)"; \
-	  CORNER=$$$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) BLOCK_BUILD=$(2) DESIGN=$(1) FUNC_SDC=$(3) \
+	  CORNER=$$$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) BLOCK_BUILD=$(2) DESIGN=$(1) FUNC_SDC=$(3) SHIFT_SDC=$(3) \
 	    MACRO_LEFS='$(MACRO_LEFS_$(1))' MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(1))' \
 	    MACRO_LIBS_typical='$(MACRO_LIBS_typical_$(1))' MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(1))' \
 	    $(OPENROAD) -exit -no_init -no_splash flow/lib/abstract.tcl > $(2)/logs/abstract_$$$$corner.log 2>&1 \

@@ -6,6 +6,16 @@ source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 
 stage_banner "post-route timing repair of $design"
 load_stage 11_route
+
+# Keep the engine's route as it stands. Its repair added 216 hold buffers
+# by the north pins, and the incremental detailed route then ended after 64
+# iterations with 471 violations (spacing of gated clock roots to the rails,
+# shorts among the new buffers' nets), against none on the route before it.
+# The engine's remaining hold misses stand open instead.
+if {$design eq "cme_engine"} {
+  save_stage 12_route_eco
+  exit
+}
 set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
