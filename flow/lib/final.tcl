@@ -12,6 +12,20 @@ filler_placement $fill_masters
 connect_supplies
 check_placement -verbose
 
+# Rename every net that carries a port's name without reaching that port.
+# Stitching moves a scan output port onto the chain's last net and leaves
+# the tie net behind under the port's name, which the netlist writer would
+# then join to the port.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    set name [regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]tie
+    $net rename $name
+    puts "Renamed net [$bterm getName] to $name, since the port lies on [[$bterm getNet] getName]"
+  }
+}
+
 # Write the database, DEF and netlist
 save_stage final
 write_def $block_build/final.def
