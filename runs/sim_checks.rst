@@ -118,14 +118,16 @@ same models fill.
 Results
 -------
 
-The final netlists did not exist while these runs were made. The engine
-netlist ``build/lead/eng_old/final.v`` is a routed engine written by the
-final stage. The development netlists were written with ``write_verilog``
-from ``build/cme_engine/11_route.odb`` (engine) and ``build/cme_top/9_cts.odb``
-(top, engines as black boxes). The runs named by a make target used the
-scripts of commit ``b69cba0`` (the RTL runs ``9be132d``, which changed only
-the netlist reader). The 18-chain top run used the same scripts before that
-commit. Times are wall clock on the shared machine, with 4 compile threads.
+The engine's ``build/cme_engine/final.v`` (written 04:11 by the flow) was
+checked at commit ``6ece3ba``. The top's ``final.v`` did not exist yet, so the
+top ran on development netlists. ``build/lead/eng_old/final.v`` is an earlier
+routed engine written by the same final stage. The development netlists were
+written with ``write_verilog`` from ``build/cme_engine/11_route.odb`` (engine)
+and ``build/cme_top/9_cts.odb`` (top, engines as black boxes). The other runs
+named by a make target used the scripts of commit ``b69cba0`` (the RTL runs
+``9be132d``, which changed only the netlist reader, and ``6ece3ba`` has the
+same scripts). The 18-chain top run used the same scripts before that commit.
+Times are wall clock on the shared machine, with 4 compile threads.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +136,14 @@ commit. Times are wall clock on the shared machine, with 4 compile threads.
      - Netlists
      - Result
      - Time
+   * - ``make scan-shift-engine``
+     - ``cme_engine/final.v``
+     - PASS, chains of 2,568 and 2,568 flops, both non-inverting
+     - 91 s
+   * - ``make xcheck-engine``
+     - ``cme_engine/final.v``
+     - PASS, 301 cycles, outputs known from the second reset cycle
+     - 16 s
    * - ``make scan-shift-engine``
      - ``eng_old/final.v``
      - PASS, chains of 2,568 and 2,568 flops, both non-inverting
@@ -183,13 +193,16 @@ The database itself is correct (in OpenROAD the port sits on net
 ``scan_out[0]6045`` and the net named ``scan_out[0]`` has no port). Renaming
 the tie net where the chain is stitched, before the netlist is written, is
 the fix. With the net renamed in a copy of the netlist, every top chain
-shifts.
+shifts. The final stage renames such a net since commit ``6ece3ba``, which
+no top netlist checked here had yet.
 
 Fail-once runs
 --------------
 
 ``make sim-checks-selftest`` on ``eng_old/final.v`` and the ``9_cts`` top
-took 4 min 39 s and gave ``SIM CHECKS SELF-TEST PASS``.
+took 4 min 39 s and gave ``SIM CHECKS SELF-TEST PASS``. The two engine
+self-tests were repeated on ``cme_engine/final.v`` (107 s and 47 s) with the
+same outcome and the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +230,9 @@ took 4 min 39 s and gave ``SIM CHECKS SELF-TEST PASS``.
 Not run
 -------
 
-None of these checks has run on ``build/cme_engine/final.v`` or
-``build/cme_top/final.v``, which the flow had not written. The top's scan
-shift fails until the tie net is renamed. The RTL check has no self-test of
+No check has run on ``build/cme_top/final.v``, which the flow had not
+written, so ``scan-shift-top``, ``xcheck-top`` and the top's self-test stand
+only on the ``9_cts`` development netlist, whose scan shift fails on the tie
+net. The RTL check has no self-test of
 its own. The reset check holds every data input at 0, so it shows only that
 the reset clears the control state, not that it stays known under traffic.
