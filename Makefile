@@ -145,8 +145,9 @@ $(2)/final.gds: $(2)/final.odb flow/lib/stream_gds.py $(5)
 	  > $(2)/logs/final_gds.log 2>&1 || { tail -20 $(2)/logs/final_gds.log; rm -f $$@; exit 1; }
 	@echo "Wrote $$@"
 
-$(2)/reports/final.png: $(2)/final.odb
-	$$(call layout_image,$(2)/final.def,$$@,1600,$(filter %.lef,$(4)))
+# Draw the routed block before fill, whose cells would cover the picture
+$(2)/reports/route.png: $(2)/11_route.odb
+	$$(call layout_image,$(2)/11_route.def,$$@,1600,$(filter %.lef,$(4)))
 endef
 
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
