@@ -5,9 +5,8 @@ Each row is one run of the flow, named by the stage it reached and the
 commit it ran on. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup
 and at both corners for hold, with 5% derates and the SDC's uncertainty,
 from the flow's own reports (``build/<level>/reports/<stage>.timing.txt``).
-Clocks are ideal before the clock tree and propagated after it. DRC counts
-need detailed routing, which no run has reached yet. The only global route is
-a congestion probe of the engine, in its own row.
+Clocks are ideal before the clock tree and propagated after it. DRC counts are the
+router's own unless sign-off's drc is named.
 Area is the standard cells and taps, and utilization is over the core less
 the macros.
 
@@ -91,6 +90,39 @@ the macros.
      - not run
      - 2,867.8
      - 9.8% (strip and channels)
+   * - engine route 1
+     - ``72c9760``
+     - engine
+     - detailed route, sign-off timing only
+     - +36.0 (sign-off)
+     - 0
+     - met / -13.4 (sign-off, fast)
+     - 0
+     - 0 router violations
+     - 5,153.1
+     - 52.7%
+   * - engine route 2
+     - ``2adb00f``
+     - engine
+     - GDS, whole sign-off (OPEN)
+     - +29.3 (sign-off)
+     - 0
+     - met / -12.7 (sign-off, fast)
+     - 0
+     - 0 router violations, drc PASS
+     - 5,201.4 (5,151.9 without taps)
+     - 53.2%
+   * - engine route 2, post-route repair
+     - ``a661bb5``
+     - engine
+     - incremental detailed route, set aside
+     - +29.3 before repair
+     - 0
+     - +4.9 / -12.4 before repair (RCX)
+     - not judged
+     - 471 router violations after 64 iterations
+     - not recorded
+     - not recorded
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the
