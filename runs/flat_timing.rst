@@ -88,21 +88,22 @@ Therefore:
 Runs
 ----
 
-No ``final.v`` or ``final.spef`` of either level existed while these runs
-were made. They ran on development inputs, and their figures are not sign-off
-figures:
+The top's final files did not exist while these runs were made, so the top
+was given as development inputs and its figures are not sign-off figures:
 
 * top: a netlist written from ``build/cme_top/9_cts.odb`` (clock tree, before
   repair and routing) with parasitics from ``estimate_parasitics -placement``
   written to SPEF,
-* engine: a netlist written from ``build/cme_engine/11_route.odb`` with its
-  extraction ``11_route.spef`` (routed, before the route repair).
+* engine: ``build/cme_engine/final.v`` and ``build/cme_engine/final.spef``
+  (SHA-256 beginning ``954487b1c891c80d`` and ``ea3799ba41e95f9c``).
 
-Run B is ``make flat-checks`` at commit ``6a5404d``, with the inputs above
-given through ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_ENGINE_NETLIST``
-and ``FLAT_ENGINE_SPEF``.
+Run C is ``make flat-checks`` at commit ``063d3a2``, with the top given
+through ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF``. Run B, at commit
+``6a5404d``, used a netlist written from the engine's ``11_route.odb`` with
+its extraction before the final files appeared. That netlist is identical to
+``final.v``, and every figure of run B equals run C's.
 
-.. list-table:: Run B, flat timing (ps)
+.. list-table:: Run C, flat timing (ps)
    :header-rows: 1
 
    * - Mode
@@ -155,11 +156,15 @@ top's capture of ``u_engine_5/cost_data`` in ``cost_data[106]_reg``. Both are
 at the top, which was not yet repaired or routed.
 
 Inside the engines, the slow corner leaves every copy +29.3 ps of setup, and
-the fast corner leaves -8.9 to -16.4 ps of hold in every copy, which the
-engine's route repair has not yet seen in this input. Paths from the top into
-``u_engine_0`` miss setup by up to 149.7 ps at the slow corner.
+the fast corner leaves -8.9 to -16.4 ps of hold in every copy. The engine
+alone misses hold at the fast corner too, in its own OpenSTA session on the
+same files with its func SDC: -12.7 ps from ``fill_valid`` to
+``fill_valid_q_reg`` and -9.1 ps on the scan path from ``pmv[31]_reg`` to
+``reset_q_reg/SI``, whose capture sits behind the 13 delay buffers of the
+ungated register branch. Paths from the top into ``u_engine_0`` miss setup
+by up to 149.7 ps at the slow corner.
 
-.. list-table:: Run B, mean register clock latency less the top's (ps)
+.. list-table:: Run C, mean register clock latency less the top's (ps)
    :header-rows: 1
 
    * - Corner
@@ -200,28 +205,29 @@ top's own registers spread from 795 to 1,192 ps there. The top's tree
 drives each engine's clock pin from one of its leaf nets, and nothing in the
 tree accounts for the insertion delay inside the engine.
 
-An earlier run on the engine database of the previous routing showed a
+Run A, an earlier run on the engine database of the previous routing, showed a
 44,875-load ``scan_en`` net from the top port into every engine without a
 buffer. OpenSTA carries its slew (400 ns at the pins) through the clock
 gates' enable OR gates although ``scan_en`` is held at 0, which cost an
-engine path 900 ps. Run B shows no such path.
+engine path 900 ps. Runs B and C show no such path.
 
 Run time and memory
 -------------------
 
 The flat design holds 310,494 leaf cells (18,470 at the top and 36,619 in each
-engine). One session peaked at 3.9 GB in func mode and 2.6 GB in shift mode.
-The func sessions took 417 to 432 s and the shift sessions 297 to 303 s with
-all four running together. Reading the SDC and the SPEF files again takes
-about 170 s of that, because the mean clock arrival times the whole design. The two skew sessions
-took 337 and 354 s. ``make flat-checks`` took 787 s, and its four timing sessions
-together peaked at about 15.6 GB.
+engine). In run C one session peaked at 3.9 GB in func mode and 2.6 GB in
+shift mode. The func sessions took 443 and 457 s and the shift sessions 279
+and 293 s with all four running together. Reading the SDC and the SPEF files
+again takes about 170 s of that, because the mean clock arrival times the
+whole design. The two skew sessions took 368 and 375 s. ``make flat-checks``
+took 832 s, and its four timing sessions together peaked at about 15.6 GB.
 
 Self-test
 ---------
 
-``make flat-checks-selftest`` was run on the same inputs at commit
-``6a5404d`` and took 377 s. Each bad input failed for its own reason:
+``make flat-checks-selftest`` was run on run C's inputs at commit
+``063d3a2`` and took 463 s. It gave the same lines on run B's inputs at
+``6a5404d``. Each bad input failed for its own reason:
 
 .. list-table::
    :header-rows: 1
