@@ -89,24 +89,39 @@ Runs
 ----
 
 The top's final files did not exist while these runs were made, so the top
-was given as development inputs and its figures are not sign-off figures:
+was given as development inputs and its figures are not sign-off figures.
+Its netlist was written from a database of the flow, and its parasitics are
+those of ``estimate_parasitics -placement``, written to SPEF. The engine's
+files are ``build/cme_engine/final.v`` and ``build/cme_engine/final.spef``
+(SHA-256 beginning ``954487b1c891c80d`` and ``ea3799ba41e95f9c``).
 
-* top: a netlist written from ``build/cme_top/9_cts.odb`` (clock tree, before
-  repair and routing) with parasitics from ``estimate_parasitics -placement``
-  written to SPEF,
-* engine: ``build/cme_engine/final.v`` and ``build/cme_engine/final.spef``
-  (SHA-256 beginning ``954487b1c891c80d`` and ``ea3799ba41e95f9c``).
-
-Run C is ``make flat-checks`` at commit ``063d3a2``, with the top given
-through ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF``. Run B, at commit
-``6a5404d``, used a netlist written from the engine's ``11_route.odb`` with
-its extraction before the final files appeared. That netlist is identical to
-``final.v``, and every figure of run B equals run C's.
-
-.. list-table:: Run C, flat timing (ps)
+.. list-table::
    :header-rows: 1
 
-   * - Mode
+   * - Run
+     - Commit
+     - Top database
+     - Leaf cells
+   * - C
+     - ``063d3a2``
+     - ``9_cts.odb``, the tree before its repair
+     - 310,494
+   * - D
+     - ``0e68486``
+     - ``10_eco.odb``, after the balanced tree and its repair
+     - 316,487
+
+Each run is ``make flat-checks`` with the top given through
+``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF``. Run B, at commit ``6a5404d``,
+used a netlist written from the engine's ``11_route.odb`` with its
+extraction, before the final files appeared. That netlist is identical to
+``final.v``, and every figure of run B equals run C's.
+
+.. list-table:: Flat timing (ps)
+   :header-rows: 1
+
+   * - Run
+     - Mode
      - Corner
      - Setup WNS
      - Setup TNS
@@ -114,7 +129,8 @@ its extraction before the final files appeared. That netlist is identical to
      - Hold WNS
      - Hold TNS
      - Violating
-   * - func
+   * - C
+     - func
      - slow
      - -440.1
      - -58,044
@@ -122,7 +138,8 @@ its extraction before the final files appeared. That netlist is identical to
      - -306.0
      - -107,643
      - 916
-   * - func
+   * - C
+     - func
      - fast
      - -138.7
      - -139
@@ -130,7 +147,8 @@ its extraction before the final files appeared. That netlist is identical to
      - -232.0
      - -94,094
      - 1,231
-   * - shift
+   * - C
+     - shift
      - slow
      - +133.8
      - 0
@@ -138,7 +156,8 @@ its extraction before the final files appeared. That netlist is identical to
      - -52.0
      - -87
      - 4
-   * - shift
+   * - C
+     - shift
      - fast
      - +266.1
      - 0
@@ -146,38 +165,78 @@ its extraction before the final files appeared. That netlist is identical to
      - -82.9
      - -348
      - 6
+   * - D
+     - func
+     - slow
+     - -37.9
+     - -92
+     - 6
+     - -4.3
+     - -5
+     - 2
+   * - D
+     - func
+     - fast
+     - +110.7
+     - 0
+     - 0
+     - -104.7
+     - -12,530
+     - 604
+   * - D
+     - shift
+     - slow
+     - +60.2
+     - 0
+     - 0
+     - +35.8
+     - 0
+     - 0
+   * - D
+     - shift
+     - fast
+     - +237.0
+     - 0
+     - 0
+     - -1.0
+     - -1
+     - 1
 
-Every session also failed its annotation check on two drivers of
-``scan_out[0]``, whose net the estimated top SPEF names differently (OpenSTA:
-``net scan_out[0] not found``). All derate samples passed (func slow: 677 arcs,
-none off). The worst setup path runs from ``fill_valid`` to the clock gate
-``u_fill_intake.u_gate_capture.u_icg``, and the worst hold paths are the
-top's capture of ``u_engine_5/cost_data`` in ``cost_data[106]_reg``. Both are
-at the top, which was not yet repaired or routed.
+Every session also failed its annotation check at the top's ``scan_out[0]``,
+which is tied low and whose net the estimated SPEF does not join to the port
+(OpenSTA: ``net scan_out[0] not found``). All derate samples passed (run D,
+func slow: 767 arcs, none off). In run D the worst setup path runs from
+``fill_valid`` to the clock gate ``u_fill_intake.u_gate_capture.u_icg``
+(-37.9 ps at the slow corner), and the worst hold path from
+``u_cand_intake.rst_n_reg`` to ``u_dispatch.ready_capture_q[3]_reg`` (-104.7 ps
+at the fast corner). Both are inside the top, whose wires are estimated.
 
-Inside the engines, the slow corner leaves every copy +29.3 ps of setup, and
-the fast corner leaves -8.9 to -16.4 ps of hold in every copy. The engine
-alone misses hold at the fast corner too, in its own OpenSTA session on the
-same files with its func SDC: -12.7 ps from ``fill_valid`` to
-``fill_valid_q_reg`` and -9.1 ps on the scan path from ``pmv[31]_reg`` to
-``reset_q_reg/SI``, whose capture sits behind the 13 delay buffers of the
-ungated register branch. Paths from the top into ``u_engine_0`` miss setup
-by up to 149.7 ps at the slow corner.
+Inside the engines, the slow corner leaves every copy +29.3 ps of setup in
+both runs. At the fast corner every copy misses hold inside itself, by 7.8 to
+7.9 ps in run D and by 8.9 to 16.4 ps in run C, so the top's tree changes
+the engines' internal hold. The engine alone misses hold at the fast corner
+too, in its own OpenSTA session on the same files with its func SDC: -12.7 ps
+from ``fill_valid`` to ``fill_valid_q_reg`` and -9.1 ps on the scan path from
+``pmv[31]_reg`` to ``reset_q_reg/SI``, whose capture sits behind the 13
+delay buffers of the ungated register branch.
 
-.. list-table:: Run C, mean register clock latency less the top's (ps)
+.. list-table:: Mean register clock latency of each engine less the top's, and the worst register pair (ps)
    :header-rows: 1
 
-   * - Corner
+   * - Run
+     - Corner
      - Top mean
-     - u_engine_0
-     - u_engine_1
-     - u_engine_2
-     - u_engine_3
-     - u_engine_4
-     - u_engine_5
-     - u_engine_6
-     - u_engine_7
-   * - slow
+     - Engine 0
+     - Engine 1
+     - Engine 2
+     - Engine 3
+     - Engine 4
+     - Engine 5
+     - Engine 6
+     - Engine 7
+     - Worst pair
+   * - C
+     - slow
      - 1,015.2
      - -251.3
      - -170.6
@@ -187,7 +246,9 @@ by up to 149.7 ps at the slow corner.
      - -220.2
      - -161.6
      - -65.7
-   * - fast
+     - 297.5
+   * - C
+     - fast
      - 658.5
      - -165.9
      - -125.9
@@ -197,30 +258,77 @@ by up to 149.7 ps at the slow corner.
      - -114.8
      - -101.6
      - -0.2
+     - 218.9
+   * - D
+     - slow
+     - 683.3
+     - -23.4
+     - -24.3
+     - -24.7
+     - -26.0
+     - +7.4
+     - +6.8
+     - +5.7
+     - +5.1
+     - 219.9
+   * - D
+     - fast
+     - 441.5
+     - -33.1
+     - -33.8
+     - -34.2
+     - -35.2
+     - +5.6
+     - +5.1
+     - +4.3
+     - +3.7
+     - 197.9
 
-At the slow corner six engine copies are clocked more than 145 ps ahead of
-the top's mean, and the worst pair is 297.5 ps, from
-``u_engine_6/cost_data[8]_reg`` to the top's ``cost_data[128]_reg``. The
-top's own registers spread from 795 to 1,192 ps there. The top's tree
-drives each engine's clock pin from one of its leaf nets, and nothing in the
-tree accounts for the insertion delay inside the engine.
+With the top's tree before balancing (run C), six engine copies are clocked
+more than 145 ps ahead of the top's mean, and the top's own registers spread
+from 795 to 1,192 ps at the slow corner. After balancing (run D), every
+engine's mean is within 36 ps of the top's, well inside the bound. Pairs still
+fail the 190 ps bound in run D. At the slow corner the top's reset register
+``u_cand_intake.rst_n_reg`` is clocked 217.6 to 219.9 ps ahead of the
+``reset_q_reg`` of engines 4 to 7 (186.5 to 189.1 ps for engines 0 to 3),
+which sits behind the engine's delay-buffer branch. At the fast corner
+``u_engine_2`` and ``u_engine_3`` send ``cost_valid`` to top registers that
+are clocked 196.5 and 197.9 ps after theirs.
 
 Run A, an earlier run on the engine database of the previous routing, showed a
 44,875-load ``scan_en`` net from the top port into every engine without a
 buffer. OpenSTA carries its slew (400 ns at the pins) through the clock
 gates' enable OR gates although ``scan_en`` is held at 0, which cost an
-engine path 900 ps. Runs B and C show no such path.
+engine path 900 ps. Runs B to D show no such path.
 
 Run time and memory
 -------------------
 
-The flat design holds 310,494 leaf cells (18,470 at the top and 36,619 in each
-engine). In run C one session peaked at 3.9 GB in func mode and 2.6 GB in
-shift mode. The func sessions took 443 and 457 s and the shift sessions 279
-and 293 s with all four running together. Reading the SDC and the SPEF files
-again takes about 170 s of that, because the mean clock arrival times the
-whole design. The two skew sessions took 368 and 375 s. ``make flat-checks``
-took 832 s, and its four timing sessions together peaked at about 15.6 GB.
+Each engine copy holds 36,619 leaf cells, and the top 18,470 in run C and
+23,535 in run D. One session peaked at 3.9 GB in func mode and 2.6 GB in
+shift mode. Reading the SDC and the SPEF files again takes about 170 s of a
+session, because the mean clock arrival times the whole design.
+
+.. list-table:: Run time with the four timing sessions, then the two skew sessions, running together (s)
+   :header-rows: 1
+
+   * - Run
+     - func
+     - shift
+     - Skew
+     - ``make flat-checks``
+   * - C
+     - 443, 457
+     - 279, 293
+     - 368, 375
+     - 832
+   * - D
+     - 406, 448
+     - 311, 315
+     - 342, 355
+     - 804
+
+The four timing sessions together peaked at about 15.6 GB.
 
 Self-test
 ---------
