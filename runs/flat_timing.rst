@@ -51,9 +51,10 @@ follows.
   the reference became ``eng_pair_tag[35]_reg/CLK``.
 * The SDC's port loads are timed wrongly on nets annotated before them, so
   every SPEF is read again after the SDC. Reading the top's SPEF alone again
-  undoes OpenSTA's joins at the engine pins (1,273 partially annotated
-  drivers with one engine read, 1,430 after the top's SPEF was read again),
-  so the engines' files follow the top's.
+  undoes OpenSTA's joins at the engine pins. In a test with one engine's
+  SPEF read after the top's, none of that engine's 5,351 loads on boundary
+  nets was missing, and all of them were once the top's SPEF was read again.
+  The engines' files are therefore read again after the top's.
 * The top's SDC does not widen the SRAM's delays, because the top has no
   SRAM of its own. The setup script sets the engine constraints' 10% on
   ``fakeram_256x64`` and the flat timing checks it.
@@ -76,8 +77,8 @@ engine pin, counted from the engine's mean clock arrival. The specification
 (section Engine port budgets) estimates the top's own use at 210 to 310 ps for
 its register and 400 um of repeated wire, which leaves at least 190 ps for
 detours and for skew. The sign-off clock rule lets an ASAP7 port register sit
-5% of the period (45 ps) or 30 ps from its level's mean, whichever is larger.
-Therefore:
+5% of the period or 30 ps from its level's mean. The larger, 45 ps, is taken,
+which gives the tighter bound on the means:
 
 * the mean latency of each engine's registers must be within 190 - 45 =
   145 ps of the top's mean, and
@@ -356,10 +357,9 @@ session passes.
 Not run
 -------
 
-The targets were not run on the final files of either level, which did not
-exist. Figures for the top at the clock-tree stage with estimated wires say
-little about sign-off, and the top's figures above will change with its
-repair and routing. OpenROAD can link the engines as hierarchy only with
-``link_design -hier``, which it marks as in development, and it took 514 s to
-read the top's SPEF and one engine's, so the scripts require OpenSTA
-(``sta``).
+The targets were not run on the top's final netlist and SPEF, which did not
+exist yet. The top's figures above rest on estimated wires and will change
+with its routing, and no result here is a sign-off figure. OpenROAD can link
+the engines as hierarchy only with ``link_design -hier``, which it marks as in
+development, and it took 514 s to read the top's SPEF and one engine's, so
+the scripts require OpenSTA (``sta``).
