@@ -11,8 +11,11 @@ load_stage 11_route
 # by the north pins, and the incremental detailed route then ended after 64
 # iterations with 471 violations (spacing of gated clock roots to the rails,
 # shorts among the new buffers' nets), against none on the route before it.
-# The engine's remaining hold misses stand open instead.
-if {$design eq "cme_engine"} {
+# The engine's remaining hold misses stand open instead. The top's repair
+# is not run in this pass either, since its second detailed route would
+# take about as long as the first (25 minutes for the first iteration), and
+# its timing stands open.
+if {$design in {cme_engine cme_top}} {
   save_stage 12_route_eco
   exit
 }
