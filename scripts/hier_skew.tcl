@@ -8,9 +8,10 @@ source [file join [file dirname [info script]] flat_setup.tcl]
 # the period (45 ps) from its level's mean, so the means of the top and an
 # engine may differ by 190 - 45 = 145 ps at most, and a register pair
 # across an engine pin by 190 ps.
-set pair_limit 190.0
-set mean_limit [expr {$pair_limit - 0.05 * 909}]
 set clock_name clk
+set period [get_property [get_clocks $clock_name] period]
+set pair_limit 190.0
+set mean_limit [expr {$pair_limit - 0.05 * $period}]
 
 # Delay one engine's clock where it enters the engine, to show that the
 # check fails
