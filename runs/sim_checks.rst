@@ -123,7 +123,8 @@ checked at commit ``6ece3ba``. The top's ``final.v`` did not exist yet, so the
 top ran on development netlists. ``build/lead/eng_old/final.v`` is an earlier
 routed engine written by the same final stage. The development netlists were
 written with ``write_verilog`` from ``build/cme_engine/11_route.odb`` (engine)
-and ``build/cme_top/9_cts.odb`` (top, engines as black boxes). The other runs
+and ``build/cme_top/9_cts.odb`` (top, engines as black boxes), and later from ``build/cme_top/10_eco.odb``
+(04:23, the top after its clock tree repair). The other runs
 named by a make target used the scripts of commit ``b69cba0`` (the RTL runs
 ``9be132d``, which changed only the netlist reader, and ``6ece3ba`` has the
 same scripts). The 18-chain top run used the same scripts before that commit.
@@ -144,6 +145,14 @@ Times are wall clock on the shared machine, with 4 compile threads.
      - ``cme_engine/final.v``
      - PASS, 301 cycles, outputs known from the second reset cycle
      - 16 s
+   * - ``scan_shift.py top``
+     - top from ``10_eco`` with the tie net renamed, ``cme_engine/final.v``
+     - PASS, all 18 chains: 3,702 flops, 76, and 16 x 2,568, all non-inverting
+     - 440 s (Verilator build 428 s)
+   * - ``xcheck.py top``
+     - top from ``10_eco``, ``cme_engine/final.v``
+     - PASS, 339 ``clk`` and 27 ``ring_clk`` cycles
+     - 107 s
    * - ``make scan-shift-engine``
      - ``eng_old/final.v``
      - PASS, chains of 2,568 and 2,568 flops, both non-inverting
@@ -232,7 +241,8 @@ Not run
 
 No check has run on ``build/cme_top/final.v``, which the flow had not
 written, so ``scan-shift-top``, ``xcheck-top`` and the top's self-test stand
-only on the ``9_cts`` development netlist, whose scan shift fails on the tie
-net. The RTL check has no self-test of
+only on the ``9_cts`` and ``10_eco`` development netlists, whose scan shift
+fails on the tie net unless it is renamed by hand as the final stage now
+does. The self-test of the top ran on the ``9_cts`` netlist only. The RTL check has no self-test of
 its own. The reset check holds every data input at 0, so it shows only that
 the reset clears the control state, not that it stays known under traffic.
