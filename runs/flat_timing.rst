@@ -112,7 +112,9 @@ files are ``build/cme_engine/final.v`` and ``build/cme_engine/final.spef``
      - ``10_eco.odb``, after the balanced tree and its repair
      - 316,487
 
-Each run is ``make flat-checks`` with the top given through
+``make hier-skew`` at ``92d0c15``, which takes the 5% from the SDC's
+period, repeated run D's skew figures. Each run is ``make flat-checks``
+with the top given through
 ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF``. Run B, at commit ``6a5404d``,
 used a netlist written from the engine's ``11_route.odb`` with its
 extraction, before the final files appeared. That netlist is identical to
