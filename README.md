@@ -17,41 +17,50 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the trial netlist: the full-size RTL of both levels, the reference
-model, both testbenches, the constraints of both modes and the flow through
-detailed placement of both levels. Clock trees, routing, GDS and the whole
-sign-off are not done yet, so the design is **not signed off**, and every
-open item stands in `signoff/pending`.
+This is the first full pass of the first stepping: both levels are placed,
+given clock trees, routed, filled and streamed to GDS in both modes, and the
+engine has had a whole `signoff run`. The design is **not signed off**. The
+engine's run ended OPEN (25 checks passed; `slack`, `clocks` and `rtl` open),
+and every open item of either level stands in `signoff/pending` with its
+cause. The run records are in `runs/`.
+
+![Routed engine](runs/images/cme_engine_route.png)
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Pair rate of an engine | at most 128 cycles | 120 cycles (`bench_pair_cycles`) | engine bench, workload run, 0d6f9a1 |
-| Pair latency, engine pins | at most 136 cycles | 134 cycles | engine bench, workload run, 0d6f9a1 |
+| Pair rate of an engine | at most 128 cycles | 120 cycles (`bench_pair_cycles`) | engine sign-off run, 2adb00f |
+| Pair latency, engine pins | at most 136 cycles | 134 cycles | engine sign-off run, 2adb00f |
 | Re-search loop | at most 8 cycles | 6 step to step, 8 from ranking to the first step | assertion in `cme_top`, top bench workload run |
-| Block time | about 1,900 cycles | 1,909 cycles (`bench_block_cycles`) | top bench, workload run, 0d6f9a1 |
-| Engine cells | about 26,000 (estimate) | 34,954 at `PIXELS = 2` | first synthesis, `runs/engine_sizing.rst` |
-| Top cells, own logic | about 14,000 (estimate) | 15,620 at synthesis, engines excluded | `make top-synth`, 0d6f9a1 |
-| Engine setup slack after placement, slow corner | no worse than -45 ps | +65.0 ps placed, +31.1 ps after the clock tree | `make engine-place`, 0d6f9a1 |
-| Top setup slack after placement, slow corner | no worse than -45 ps | +0.1 ps | `make top-place`, 0d6f9a1 |
-| Engine standard-cell utilization | 51% | 50.3% placed, 52.7% after the clock tree | `make engine-place`, 0d6f9a1 |
-| Channels between engines | at most 12 um | 10.32 um across, 10.11 um between the rows | top floorplan log, commit 0d6f9a1 |
-| SLVT share of cells | at most 35% | 0.4% in the placed engine, 0% in the placed top | `make place`, 0d6f9a1 |
-| Engine bench mutants | 85% and 70% | 28 of 30, 18 of 20 | `make ci`, commit 0d6f9a1 |
-| Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `signoff run --only coverage`, commit a1b9271 |
-| Top bench mutants | 85% and 70% | 27 of 30, 16 of 20 | `make ci`, commit 0d6f9a1 |
-| Engine global-route overflow | none | 0 on every layer (probe after the clock tree) | `runs/reports/cme_engine_congestion.txt`, commit 0d6f9a1 |
-| Setup, hold, IR drop, power, DRC, LVS at sign-off | see `signoff/*.limits.toml` | not yet run | open |
-| Idle power over full load | at most 15% | not yet measured | open |
+| Block time | about 1,900 cycles | 1,909 cycles (`bench_block_cycles`) | top bench, dfdc960 |
+| Engine cells | about 26,000 (estimate) | 34,951 at synthesis, `PIXELS = 2` | engine sign-off run, 2adb00f |
+| Top cells, own logic | about 14,000 (estimate) | 15,530 at synthesis, engines excluded | `make top-synth`, dfdc960 |
+| Engine setup slack, sign-off, slow corner | met | +29.3 ps | engine sign-off run, 2adb00f |
+| Engine hold slack, sign-off | met | -12.7 ps at the fast corner, 60 endpoints (open) | engine sign-off run, 2adb00f |
+| Engine standard-cell utilization | 51% | 53.2% routed (cells and taps, 5,201.4 um2), 50.3% placed | final database, 2adb00f |
+| Engine IR drop | at most 1% | 0.66% (VSS), 0.59% (VDD) | engine sign-off run, 2adb00f |
+| Engine power, typical corner | | 23.2 mW with 11.9 mW in the SRAMs | engine sign-off run, 2adb00f |
+| Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off run, 2adb00f |
+| Channels between engines | at most 12 um | 10.32 um across, 10.11 um between the rows | top floorplan log |
+| SLVT share of cells | at most 35% | 0.39% in the engine, 0.65% in the placed top, 0.40% in all | `make slvt-share`, run record Target checks |
+| Engine bench mutants | 85% and 70% | 93.3% (28 of 30), 90% (18 of 20) | engine sign-off run, 2adb00f |
+| Top bench mutants | 85% and 70% | 27 of 30, 16 of 20 | `make ci`, 0d6f9a1 |
+| Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
+| Idle power over full load | at most 15% | 11.7% slow, 5.6% typical, on a top without parasitics (estimate) | `make idle-power`, run record Target checks |
+| Top setup, hold, IR drop, DRC, LVS at sign-off | see `signoff/*.limits.toml` | TOP_SIGNOFF_FIGURES | TOP_SIGNOFF_RUN |
 
-Closed: the specification, the interface specification and the review table
-(`doc/`), the reference model and its cases, the RTL of both levels at full
-size, both benches with every run passing, and the flow from synthesis
-through detailed placement of both levels within the placement bar.
+RTL freeze is declared at commit dfdc960, the last RTL change (the top's
+clock-gate test enables from a register of their own, for a 513 ps setup
+miss in the top's first clock tree). From here an RTL change needs a reason
+from a report, a review or a failing test.
 
-Open: clock trees, routing, GDS, the whole sign-off of both levels, the
-project's own sign-off scripts (flat timing, scan shift simulation, SLVT
-share, idle power, four-state simulation) and RTL freeze. The engine is 34%
-over its planned cell count (see `runs/engine_sizing.rst`).
+Open at this pass: the engine's fast-corner hold misses on its port
+registers, since the post-route hold repair left router violations and was
+set aside; one engine clock pin at 64.3 ps of slew against 60 ps; the
+register matching of the `rtl` check on the engine; the top's timing, whose
+post-route repair is not yet run; the supply pins that the grid scripts
+leave on the engine's M5 and the top's M7 and M8; and the engine's
+utilization, 53.2% against 51%. The engine is 34% over its planned cell
+count (see `runs/engine_sizing.rst`).
 
 ## Layout of the repository
 
@@ -71,20 +80,33 @@ over its planned cell count (see `runs/engine_sizing.rst`).
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs a level off. It also needs Yosys (with `read_slang`),
-OpenROAD with OpenSTA, Verilator 5, Python 3 and the ASAP7 platform of
+OpenROAD with OpenSTA (and the standalone `sta` for flat timing), Verilator 5,
+Icarus Verilog for the four-state reset check, KLayout with its Python module
+for the GDS, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of the kit is
 copied into the repository.
 
 ## Use
 
-    make engine-place      # engine from RTL to detailed placement
-    make top-place         # top level, with the engine's abstract
+    make engine-gds        # engine from RTL to its final database and GDS
+    make engine-abstract   # engine LEF and Liberty, one corner per session
+    make top-gds           # top level with the engine's final views
+    make handoff           # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make signoff           # all of the above, signoff run on both levels, then the own checks
     make ci                # the landing checks
 
+Every stage saves its database in `build/<level>/` and reruns only when the
+content of an input changes. `make signoff` runs outside CI. Besides the
+`signoff` command it runs the project's own checks: `sim-checks` (scan shift
+simulation through every chain and a four-state reset check in Icarus),
+`flat-checks` (flat timing of the top with its eight engine netlists, and
+clock skew across the hierarchy) and `target-checks` (utilization, channels,
+pin sides, macro orientation, routing layers, SLVT share and idle power).
+
 The test command is `make ci`. It runs the model's self-check,
-`signoff run --only lock,design,bench,mutants` on both levels, the engine
-flow through global placement (which fails on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply),
-`signoff run --early` on the placed engine and on the synthesized top, and
-`scripts/check_floorplan.py` on the placed engine. Build output goes to
-`build/`, which is not committed.
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+engine flow through global placement (which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), `signoff run --early` on the placed engine and on the
+synthesized top, and `scripts/check_floorplan.py` on the placed engine.
+Build output goes to `build/`, which is not committed.
