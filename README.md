@@ -46,7 +46,7 @@ cause. The run records are in `runs/`.
 | Top bench mutants | 85% and 70% | 27 of 30, 16 of 20 | `make ci`, 0d6f9a1 |
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
 | Idle power over full load | at most 15% | 11.7% slow, 5.6% typical, on a top without parasitics (estimate) | `make idle-power`, run record Target checks |
-| Top setup, hold, IR drop, DRC, LVS at sign-off | see `signoff/*.limits.toml` | TOP_SIGNOFF_FIGURES | TOP_SIGNOFF_RUN |
+| Top setup, hold, IR drop, DRC, LVS at sign-off | see `signoff/*.limits.toml` | routing in progress, not yet run | open |
 
 RTL freeze is declared at commit dfdc960, the last RTL change (the top's
 clock-gate test enables from a register of their own, for a 513 ps setup
