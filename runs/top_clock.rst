@@ -62,3 +62,21 @@ and the fill bus reached the south row of engines with a 3.8 ns slew once
 its routes turned through the channels. The clock stage now buffers each
 far root's wire every 100 um, and the top's routing script repairs design
 rules, setup and hold from the global routes before detailed routing.
+
+Synthesis of dfdc960 keeps one of the two reset flops of that change,
+``gate_reset_q_reg``, and derives the units' reset from it through an
+inverter, since the second flop is its exact inverse. The gates' test
+enables and the units' resets therefore still share a driver, and the
+placement repair buffers the two branches apart.
+
+Full run
+--------
+
+``make top-gds`` at 7f56821 (views of the final engine, THREADS = 8) gave
+gate groups of 502.7 to 623.7 ps after padding and a clock offset of
++11.1 ps between the top's and the engines' mean register arrival after
+three delay buffers. The post-tree repair left a setup WNS of -50.6 ps at
+the slow corner and met hold at both corners. The global route had no
+overflow on any layer (M2 22.1%, M4 25.9% of capacity), and read -598.8 ps
+of setup and -193.8 ps of hold; after ``repair_design`` on the global
+routes (351 buffers on 247 nets) it read -404.8 ps and -197.6 ps.
