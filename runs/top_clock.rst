@@ -66,13 +66,13 @@ rules, setup and hold from the global routes before detailed routing.
 Synthesis of dfdc960 keeps one of the two reset flops of that change,
 ``gate_reset_q_reg``, and derives the units' reset from it through an
 inverter, since the second flop is its exact inverse. The gates' test
-enables and the units' resets therefore still share a driver, and the
-placement repair buffers the two branches apart.
+enables and the units' resets therefore still share a driver. The paths to
+the gates' SE pins met setup after the post-tree repair of the trial top.
 
 Full run
 --------
 
-``make top-gds`` at 7f56821 (views of the final engine, THREADS = 8) gave
+``make top-gds`` at 2adb00f (views of the final engine, THREADS = 8) gave
 gate groups of 502.7 to 623.7 ps after padding and a clock offset of
 +11.1 ps between the top's and the engines' mean register arrival after
 three delay buffers. The post-tree repair left a setup WNS of -50.6 ps at
