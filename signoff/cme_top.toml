@@ -88,33 +88,33 @@ reason = "ring_rst_n is asserted asynchronously and released through u_ring_rese
 # configuration from the ring clock to the core clock
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_config.ring_request_q"]
+from = ["u_cdc_config.ring_request_q_reg"]
 reason = "configuration request into u_cdc_config.u_sync_request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc_config.ring_held_q"]
+from = ["u_cdc_config.ring_held_q[*]_reg"]
 reason = "configuration held from the request until the acknowledge returns, captured on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_config.core_acknowledge_q", "u_cdc_config.core_request_q"]
+from = ["u_cdc_config.core_acknowledge_q_reg", "u_cdc_config.core_request_q_reg"]
 reason = "configuration acknowledge and the core's request for the whole configuration, each into its own sync_2ff on the ring clock"
 
 # status from the core clock to the ring clock
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_status.core_request_q"]
+from = ["u_cdc_status.core_request_q_reg"]
 reason = "status request into u_cdc_status.u_sync_request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc_status.core_held_q"]
+from = ["u_cdc_status.core_held_q[*]_reg"]
 reason = "status held from the request until the acknowledge returns, captured on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_status.ring_acknowledge_q"]
+from = ["u_cdc_status.ring_acknowledge_q_reg"]
 reason = "status acknowledge into u_cdc_status.u_sync_acknowledge"
 
 # test controls
