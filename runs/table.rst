@@ -123,6 +123,17 @@ the macros.
      - 471 router violations after 64 iterations
      - not recorded
      - not recorded
+   * - top route 1
+     - ``2adb00f``
+     - top
+     - GDS, whole sign-off without DRC
+     - -340.9 (sign-off)
+     - -14,126.8 (flat timing)
+     - -85.4 / -135.2 (sign-off)
+     - 0
+     - 0 router violations
+     - see the run record Top sign-off
+     - strip and channels
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the
