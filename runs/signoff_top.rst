@@ -1,14 +1,12 @@
 Top sign-off
 ============
 
-``signoff run signoff/cme_top.toml --record`` was started on the final top
+``signoff run signoff/cme_top.toml --record`` ran on the final top
 database (``make top-gds`` at 2adb00f: the top's clock trees of the run
 record Top clock tree, repair after the tree, detailed route with no router
 violations, fill, GDS with the engine's GDS merged) and the final engine's
 views. The pending list held no row for the top, so that every miss of this
-first run is shown as it stands. The tool's lines, as printed while ``drc``
-was still running (the top's deck runs on a fifth of its 10 um windows and
-had not ended when this record was written)::
+first run is shown as it stands, and the verdict is FAIL. The tool's lines::
 
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
@@ -39,6 +37,17 @@ had not ended when this record was written)::
     PASS  lvs          7 of 7 items passed, 959 s
     PASS  routing      6 of 6 items passed, 985 s
     FAIL  ir           1 of 2 items passed, 1036 s
+    FAIL  drc          3 of 4 items passed, 2482 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL cme_top (not signed off): 21 passed; failed: crossings, ir, drc, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+Figures: setup slack -340.9 ps, hold slack -135.9 ps, 18,914 timed
+endpoints, 192.5 mW at the typical corner in the top workload's full-load
+window (eight engines at 23.2 mW each from their own run), own cell area
+3,289.2 um2, 504,390 um of signal wire, 15,522 cells at synthesis.
 
 Causes
 ------
@@ -61,7 +70,12 @@ Causes
   without the netlist's ``_reg`` suffix and matched nothing. The entries
   now use the netlist's names (commit after this run); ``crossings`` has not
   been run again.
-- ``levels`` will stay open while the engine's run is OPEN.
+- ``drc``: 25,667 markers of V6.S.1-2-3 (45 nm between V6 cuts) in the
+  via arrays between the top's M6 and M7 straps, on the 290 windows that the
+  deck read of 1,450; the top's grid script needs a wider ``-cut_pitch`` on
+  that connection. The 190,045 markers in the 18 rules that stock blocks
+  break too are not judged.
+- ``levels`` stays open while the engine's run is OPEN.
 
 Own checks on the final netlists
 --------------------------------

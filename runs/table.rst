@@ -126,13 +126,13 @@ the macros.
    * - top route 1
      - ``2adb00f``
      - top
-     - GDS, whole sign-off without DRC
+     - GDS, whole sign-off (FAIL)
      - -340.9 (sign-off)
      - -14,126.8 (flat timing)
      - -85.4 / -135.2 (sign-off)
      - 0
-     - 0 router violations
-     - see the run record Top sign-off
+     - 0 router violations, drc 25,667 V6 markers
+     - 3,289.2 (sign-off, no taps)
      - strip and channels
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the

@@ -19,8 +19,8 @@ This is the first full pass of the first stepping: both levels are placed,
 given clock trees, routed, filled and streamed to GDS in both modes, and
 each level has had a whole `signoff run`. The design is **not signed off**.
 The engine's run ended OPEN (25 checks passed; `slack`, `clocks` and `rtl`
-open). The top's first run showed its timing, clock slew and IR drop open and
-its DRC not yet judged. Every open item of either level stands in
+open). The top's first run ended FAIL, with its timing, clock slew, IR drop,
+crossing names and DRC open (21 checks passed). Every open item of either level stands in
 `signoff/pending` with its cause. The run records are in `runs/`.
 
 ![Routed top level](runs/images/cme_top_route.png)
@@ -48,7 +48,7 @@ its DRC not yet judged. Every open item of either level stands in
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
 | Idle power over full load | at most 15% | 11.7% slow, 5.6% typical, on a top without parasitics (estimate) | `make idle-power`, run record Target checks |
 | Top setup and hold at sign-off | met | setup -340.9 ps (slow), hold -135.2 ps (fast), before the top's post-route repair (open) | top sign-off run, 2adb00f |
-| Top IR drop, LVS, routing | see `signoff/cme_top.limits.toml` | IR 2.02% against 2% (open); LVS and routing pass; DRC not yet judged | top sign-off run, 2adb00f |
+| Top IR drop, LVS, routing | see `signoff/cme_top.limits.toml` | IR 2.02% against 2% (open); LVS and routing pass; DRC fails on V6 spacing in the grid's via arrays (open) | top sign-off run, 2adb00f |
 | Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks`, run record Top sign-off |
 | Flat timing of the top with eight engines | met | func setup -340.8 ps slow, hold -138.4 ps fast; shift met (open) | `make flat-checks`, run record Top sign-off |
 
@@ -63,7 +63,7 @@ set aside; one engine clock pin at 64.3 ps of slew against 60 ps; the
 register matching of the `rtl` check on the engine; the top's timing, whose
 post-route repair is not yet run, and the clock slew of the top's cost
 capture registers; the south row of engines clocked about 100 ps after the
-north row once routed; the top's DRC; the supply pins that the grid scripts
+north row once routed; the top's DRC (V6 spacing between its M6 and M7 straps); the supply pins that the grid scripts
 leave on the engine's M5 and the top's M7 and M8; and the engine's
 utilization, 53.2% against 51%. The engine is 34% over its planned cell
 count (see `runs/engine_sizing.rst`).
