@@ -46,7 +46,7 @@ crossing names and DRC open (21 checks passed). Every open item of either level 
 | Engine bench mutants | 85% and 70% | 93.3% (28 of 30), 90% (18 of 20) | engine sign-off run, 2adb00f |
 | Top bench mutants | 85% and 70% | 27 of 30, 16 of 20 | `make ci`, 0d6f9a1 |
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
-| Idle power over full load | at most 15% | 11.7% slow, 5.6% typical, on a top without parasitics (estimate) | `make idle-power`, run record Target checks |
+| Idle power over full load | at most 15% | 13.4% slow, 7.4% typical, standard cells of the flat final netlists with both levels' SPEF (SRAMs excluded) | `make idle-power`, run record Top sign-off |
 | Top setup and hold at sign-off | met | setup -340.9 ps (slow), hold -135.2 ps (fast), before the top's post-route repair (open) | top sign-off run, 2adb00f |
 | Top IR drop, LVS, routing | see `signoff/cme_top.limits.toml` | IR 2.02% against 2% (open); LVS and routing pass; DRC fails on V6 spacing in the grid's via arrays (open) | top sign-off run, 2adb00f |
 | Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks`, run record Top sign-off |
