@@ -97,7 +97,7 @@ Check                  Result                                                   
 ``check-final``        FAIL on engine utilization 53.22% (51% +/- 2), and on        1 min
                        supply pins outside M6 (engine) and M9 (top); 12 checks pass
 ``slvt-share``         PASS: engine 0.35%, top 1.15%, whole block 0.41%             1 min
-``idle-power``         PASS: idle over full-load standard-cell power 13.42% slow    45 min
+``idle-power``         PASS: idle over full-load standard-cell power 13.42% slow    29 min
                        (10.174 over 75.799 mW), 7.37% typical (6.447 over 87.457
                        mW), with both levels' final SPEF; 99.80% of pins from the
                        gate-level simulation; SRAMs excluded (95.5 mW full, 4.1
