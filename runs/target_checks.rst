@@ -70,85 +70,89 @@ when less than 95% of the pins take their activity from the simulation.
 Results
 -------
 
-The top's final database did not exist while these checks were written, so
-the top was taken from its latest unrouted stage. Two sets of inputs were
-run:
-
-* Run A, the engine's final views: ``build/cme_engine/final.odb``,
-  ``final.v`` and ``final.spef`` (written 04:11), with the top's
-  ``build/cme_top/10_eco.odb`` (clock tree and repair, not routed) and its
-  netlist written from it, without parasitics, at commit ``6ece3ba``.
-* Run B, earlier development inputs: the routed engine
-  ``build/lead/eng_old/final.odb``, and for idle power the netlist of
-  ``build/cme_engine/11_route.odb`` with its ``11_route.spef``, with the
-  top's ``9_cts.odb``, at commit ``5abe0e7``.
-
-In the top's netlists written from ``9_cts.odb`` and ``10_eco.odb``, the
-tie-low net that holds every engine's ``ctx_diffwtd`` at 0 carries the name
-``scan_out[0]``, while the port ``scan_out[0]`` sits on another net. Verilog
-reads both as one signal, so the netlist shorts the tie to the chain output.
-Both power runs used a copy with the tie net renamed. The flow now renames
-such nets before it writes the final views, so ``build/cme_top/final.v``
-should not need this.
+The final run read ``build/cme_engine/final.odb``, ``final.v`` and
+``final.spef`` (written 04:11) and ``build/cme_top/final.odb``, ``final.v``
+and ``final.spef`` (written 06:05), with the scripts and flow of commit
+``b842725``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Run A
-     - Run B
-   * - Engine utilization (49% to 53%)
-     - 53.22%, fail (38,311 cells and taps, 5,201.3 um2 over 9,772.4 um2)
-     - 52.73%, pass (38,195 cells and taps, 5,153.1 um2)
+     - Limit
+     - Figure
+     - Verdict
+   * - Engine utilization
+     - 49% to 53%
+     - 53.22% (38,311 cells and taps, 5,201.3 um2 over 9,772.4 um2)
+     - Fail
    * - SRAM orientation
-     - MY R0 MY R0 from west to east, pass
-     - The same, pass
+     - MY R0 MY R0
+     - MY R0 MY R0 from west to east
+     - Pass
    * - Engine pins
-     - 246 of 246 on the north edge, none above M6, pass
-     - The same, pass
-   * - Engine supply pins (M6 only)
-     - 63 VDD and 66 VSS on M6, with 33 VDD and 23 VSS on M5, fail
-     - The same, fail
-   * - Engine wires (none above M6)
-     - None above M6, every net routed, pass
-     - The same, pass
+     - North edge, up to M6
+     - 246 of 246 on the north edge, none above M6
+     - Pass
+   * - Engine supply pins
+     - M6 only
+     - 63 VDD and 66 VSS on M6, with 33 VDD and 23 VSS on M5
+     - Fail
+   * - Engine wires
+     - Up to M6
+     - None above M6, every net routed
+     - Pass
    * - Engine abstract at the top
-     - 112.320 x 118.530 um, the engine's die, pass
-     - The same, pass
+     - The engine's die
+     - 112.320 x 118.530 um
+     - Pass
    * - Engine orientation at the top
-     - 8 engines in R0, pass
-     - The same, pass
-   * - Channels (at most 12 um)
-     - 10.320 um in each row, 10.110 um between the rows, pass
-     - The same, pass
+     - R0
+     - 8 engines in R0
+     - Pass
+   * - Channels
+     - At most 12 um
+     - 10.320 um in each row, 10.110 um between the rows
+     - Pass
    * - Top pins
-     - 325 of 325 on their sides (131 west, 91 north, 67 east, 36 south), pass
-     - The same, pass
-   * - Top supply pins (M9 only)
-     - 36 per net on M9, with 54 to 56 on M7 and 14 on M8, fail
-     - The same, fail
-   * - Top wires (none above M7)
-     - Not routed, 23,783 nets without wire, fail
-     - Not routed, 18,712 nets without wire, fail
-   * - SLVT share (at most 35%)
-     - Engine 0.35% (129 of 36,615), top 1.17% (275 of 23,535), whole
-       block 0.41% (1,307 of 316,455), pass
-     - Engine 0.39%, top 0.65%, whole block 0.40%, pass
-   * - Activity annotation (at least 95%)
-     - 1,074,313 of 1,076,423 pins (99.80%), pass
-     - 1,062,394 of 1,064,534 pins (99.80%), pass
-   * - Idle over full load, slow (at most 15%)
-     - 9.704 mW over 74.143 mW, 13.09%, pass
-     - 8.510 mW over 72.793 mW, 11.69%, pass
-   * - Idle over full load, typical (at most 15%)
-     - 5.917 mW over 85.464 mW, 6.92%, pass
-     - 4.739 mW over 84.064 mW, 5.64%, pass
+     - Sides of the integration notes, up to M7
+     - 325 of 325 on their sides (131 west, 91 north, 67 east, 36 south)
+     - Pass
+   * - Top supply pins
+     - M9 only
+     - 36 per net on M9, with 54 to 56 on M7 and 14 on M8
+     - Fail
+   * - Top wires
+     - Up to M7
+     - None above M7, every net routed (3,127 wire items on M7)
+     - Pass
+   * - SLVT share
+     - At most 35%
+     - Engine 0.35% (129 of 36,615), top 1.15% (275 of 23,886), whole
+       block 0.41% (1,307 of 316,806)
+     - Pass
+   * - Activity annotation
+     - At least 95%
+     - 1,075,015 of 1,077,125 pins (99.80%) in both windows
+     - Pass
+   * - Idle over full load, slow
+     - At most 15%
+     - 10.174 mW over 75.799 mW, 13.42%
+     - Pass
+   * - Idle over full load, typical
+     - At most 15%
+     - 6.447 mW over 87.457 mW, 7.37%
+     - Pass
 
-The engine's final utilization is 0.22 points above the band. The final
-database holds 116 more cells than run B's and 5,201 um2 of cells and taps
-against 4,980 um2 in the outline's derivation, mostly from hold and
-post-route repair. At this size the final drop would start near 57%, not the
-planned 55%.
+``make check-final`` took 27 s, ``make slvt-share`` 9 s and ``make
+idle-power`` 35 minutes (Verilator build 1,325 s, netlist run 183 s, power
+471 s). The netlist run of the workload ended in ``BENCH PASS`` with the RTL
+run's windows, 15,282 clk cycles of full load and 2,999 of idle.
+
+The engine's final utilization is 0.22 points above the band. It holds 5,201
+um2 of cells and taps against the 4,980 um2 of the outline's derivation,
+mostly from hold and post-route repair, and the placed engine was at 50.3%.
+At this size the final drop would start near 57%, not the planned 55%.
 
 The supply pin failures come from the power grid scripts. The engine's M5
 straps reach the die edge and each end becomes a pin 0.024 um deep, and the
@@ -156,20 +160,58 @@ top's grid leaves pins on its M7 and M8 straps. The plan puts the engine's
 supply pins on M6 alone and the top's on M9 alone.
 
 The pins without activity are the unconnected outputs of the clock tree's
-dummy loads (``clkload*/Y``), 2,110 in run A. The SRAMs took 95.494 mW at
-full load and 4.125 mW in idle (their leakage), and are left out of both
-figures. In run A at the slow corner, the idle window's standard-cell power
-of 9.704 mW is about 5.3 mW of leakage and 4.8 mW of clock tree, whose root
-keeps running while the leaf gates are closed. The full-load window covers
-15,282 clk cycles and the idle window 2,999. Both runs lack the top's wire
-load, so the top's clock tree, which counts in both windows, is low, and the
-slow-corner margin of 1.9 points may shrink once the top is routed.
+dummy loads (``clkload*/Y``). The SRAMs took 95.494 mW at full load and
+4.125 mW in idle (their leakage), and are left out of both figures. At the
+slow corner the idle window's 10.174 mW of standard cells is 5.32 mW of
+leakage and 5.26 mW of clock tree, whose root and trunk keep running while
+the leaf gates are closed, so the clock tree is where idle power can still be
+cut.
 
-In run A the Verilator build of the flat block took 1,423 s, the netlist run
-221 s and the power step 467 s, about 36 minutes with the RTL run. A
-development run with every engine inlined took 1,469 s to build and 280 s to
-run, and gave the same activity file byte for byte as one with the engine
-compiled once.
+Earlier runs
+~~~~~~~~~~~~
+
+Before the final views existed the checks ran on the nearest files. Run A
+took the engine's final views with the top's ``10_eco.odb``, and run B the
+earlier routed engine ``build/lead/eng_old`` (netlist and parasitics of its
+``11_route`` stage) with the top's ``9_cts.odb``. The top had no parasitics
+in either run. In the top netlists written from those stages, the tie-low
+net that holds every engine's ``ctx_diffwtd`` at 0 carried the name
+``scan_out[0]``, which Verilog reads as the port, so the netlist shorted the
+tie to the chain output. Both runs used a copy with the tie net renamed. The
+flow now renames such nets before it writes the final views, and the final
+run used ``build/cme_top/final.v`` as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run B
+     - Run A
+     - Final
+   * - Engine utilization
+     - 52.73%
+     - 53.22%
+     - 53.22%
+   * - SLVT, whole block
+     - 0.40%
+     - 0.41%
+     - 0.41%
+   * - Idle over full load, slow
+     - 11.69% (8.510 of 72.793 mW)
+     - 13.09% (9.704 of 74.143 mW)
+     - 13.42% (10.174 of 75.799 mW)
+   * - Idle over full load, typical
+     - 5.64%
+     - 6.92%
+     - 7.37%
+
+Each step toward the final layout raised the idle share, mostly through the
+top's clock tree, which counts in both windows. The slow-corner margin is
+now 1.6 points.
+
+A development run with every engine inlined took 1,469 s to build and 280 s
+to run, and gave the same activity file byte for byte as one with the engine
+compiled once (1,561 s and 196 s).
 
 Self-tests
 ----------
@@ -186,26 +228,27 @@ Self-tests
        engine's west SRAM is also turned to R0 and every fifth cell
        removed. At the top ``u_engine_1`` is moved 3 um east and
        ``u_engine_6`` turned to MX.
-     - Every doctored check failed, for example utilization 42.57% in run A
-       and 42.19% in run B, channels 7.320 to 132.960 um, and the engine's
-       routing layers, which pass on its final database
+     - Every doctored check failed, for example utilization 42.57%,
+       channels 7.320 to 132.960 um, and the routing layers of both levels,
+       which pass on the final databases
    * - ``slvt_share.py --self-test``
      - Half of the engine's LVT cells swapped to their SLVT twins in memory
-     - Engine 50.18% and whole block 46.53% in run A, both failed
+     - Engine 50.18% and whole block 46.48%, both failed
    * - ``idle_power.py --limit 1``
      - Limit of 1%
-     - 11.69% and 5.64% (run B), both failed
+     - 13.42% and 7.37%, both failed
    * - ``idle_power.py --saif-scope cme_top_tb/no_such_dut``
      - Activity read into a scope that does not exist
      - No pin annotated, failed
 
-The self-tests of ``check_final.py`` and ``slvt_share.py`` were run on both
-sets of inputs, those of ``idle_power.py`` on run B's activity through
-``make target-checks-selftest`` (21 minutes).
+``make target-checks-selftest`` ran all four on the final files in 18
+minutes, after ``make idle-power``, whose activity it reuses. The same
+self-tests had failed as they must on the inputs of run A (layout and SLVT)
+and run B (all four).
 
 Not run
 -------
 
-Nothing has run on ``build/cme_top/final.odb``, ``final.v`` or
-``final.spef``, which did not exist yet, so idle power has not been measured
-with the top's parasitics and the top's routing layers are unchecked.
+The group target ``make target-checks`` was run on run B's inputs only,
+where it ran all three checks and failed on check-final and on the missing
+final netlists. Its three parts were run one by one on the final files.

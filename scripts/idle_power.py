@@ -484,12 +484,14 @@ def main():
                POWER_WINDOWS=" ".join(f"{window}_pins" for window in WINDOWS), SAIF_DIR=str(out),
                SAIF_SCOPE=args.saif_scope, TOP_NETLIST=args.top_netlist, ENGINE_NETLIST=args.engine_netlist,
                TOP_SPEF=args.top_spef, ENGINE_SPEF=args.engine_spef, TOP_SDC=args.sdc)
-    code = run([os.environ.get("STA", "sta"), "-no_init", "-no_splash", "-exit", ROOT / "scripts/idle_power.tcl"], out / "power.log",
-               env=env, timeout=3 * 3600)
+    # Keep the power log of a full run apart from those of reruns
+    power_log = out / ("power_reuse.log" if args.reuse else "power.log")
+    code = run([os.environ.get("STA", "sta"), "-no_init", "-no_splash", "-exit", ROOT / "scripts/idle_power.tcl"],
+               power_log, env=env, timeout=3 * 3600)
     if code != 0:
-        tail(out / "power.log")
+        tail(power_log)
         return fail("the power run failed")
-    results, detail = parse_power(out / "power.log", [f"{window}_pins" for window in WINDOWS], CORNERS)
+    results, detail = parse_power(power_log, [f"{window}_pins" for window in WINDOWS], CORNERS)
     if results is None:
         return fail(detail)
 
