@@ -172,7 +172,7 @@ Earlier runs
 
 Before the final views existed the checks ran on the nearest files. Run A
 took the engine's final views with the top's ``10_eco.odb``, and run B the
-earlier routed engine ``build/lead/eng_old`` (netlist and parasitics of its
+earlier routed engine, a scratch copy of a previous flow run (netlist and parasitics of its
 ``11_route`` stage) with the top's ``9_cts.odb``. The top had no parasitics
 in either run. In the top netlists written from those stages, the tie-low
 net that holds every engine's ``ctx_diffwtd`` at 0 carried the name
