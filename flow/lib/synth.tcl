@@ -25,6 +25,14 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Map unpacked arrays to registers, one word per element. read_slang makes
+# an array written in a loop a memory, and synth's memory passes would drop
+# its constant bits and widen its words, which renumbers the flops so that
+# their names no longer match the array elements of the RTL.
+yosys proc
+memory_collect
+memory_map
+
 # Elaborate and map to gates, with parallel-prefix carry chains for speed
 synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
