@@ -25,10 +25,12 @@ foreach inst [$block getInsts] {
 }
 
 # Build the tree of LVT buffers with clock wires estimated on M5, whose
-# resistance is far below the platform's average
+# resistance is far below the platform's average. Clusters of at most 30 um
+# keep every leaf wire short enough for the clock slew limit at the typical
+# corner, where one 40 um cluster reached 64 ps against 60.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30
 connect_supplies
 
 # Hang each bank on the nearest leaf of the tree below its old net, so it

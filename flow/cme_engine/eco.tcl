@@ -20,6 +20,18 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 connect_supplies
 
+# Repair hold at the port input registers again with each input's earliest
+# arrival moved ahead by the port margin. The budget counts from the mean
+# clock arrival, which falls once the clock wires are routed, while the
+# ungated branch of the port registers changes little.
+set port_inputs [get_ports -filter "direction == input" {fill_* pair_* rst_n ctx_diffwtd}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $port_inputs
+repair_timing -hold -hold_margin $hold_margin
+connect_supplies
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+report_stage_timing 10_eco.ports
+
 # Repair hold on the chains in the shift mode. OpenSTA passes no edge through
 # an ICG whose SE is held at 1, so the gates' own SE pins are held at 0 and
 # the clock reaches the gated registers, whose SE stays at 1.

@@ -4,14 +4,14 @@ set design cme_engine
 set func_sdc $::env(FUNC_SDC)
 set shift_sdc $::env(SHIFT_SDC)
 
-# Outline. Synthesis gave 35,431 cells and 4,559 um2 of standard cells,
-# about 4,980 um2 with scan flops and taps. At 51% of the core less the four
-# macros (2,809 um2) the core takes about 12,570 um2. A width of 2040 sites
-# leaves bank channels of 21.6 um in the macro row, and 423 rows give the
-# height. The outline is frozen with the RTL, so later netlists are held to
-# it rather than resizing it.
+# Outline. Synthesis gave 35,431 cells and 4,559 um2 of standard cells.
+# The first routed engine held 5,201 um2 of standard cells and taps, 53.2%
+# of a core of 423 rows less the four macros (2,809 um2), against the 51%
+# that the first stepping asks for. 438 rows give 10,218 um2 less the
+# macros, 50.9% for the same cells. A width of 2040 sites leaves bank
+# channels of 21.6 um in the macro row.
 set core_width 110.16
-set core_height 114.21
+set core_height 118.26
 set margin_x 1.08
 set margin_y 2.16
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -31,6 +31,11 @@ set supply_pin_layer M6
 set place_density 0.62
 set clock_buffer BUFx12_ASAP7_75t_L
 set hold_margin 6
+
+# The mean clock arrival that the port budgets count from fell by about
+# 22 ps from the placed estimate to the routed engine, so the port input
+# registers get this much more hold margin before routing
+set port_hold_margin 25
 
 # Two chains of equal length, split at the middle of the core
 set scan_chains {
