@@ -43,7 +43,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   engine-synth engine-scan engine-floorplan engine-pins engine-pdn engine-taps engine-gpl engine-place \
   engine-cts engine-eco engine-route engine-route-eco engine-final engine-gds engine-abstract ci-engine-gpl \
   top-synth top-scan top-floorplan top-pins top-pdn top-taps top-gpl top-place top-cts top-eco \
-  top-route top-route-eco top-final top-gds top-abstract \
+  top-route top-route-eco top-final top-gds top-abstract engine-feed-points \
   clean-engine clean-top FORCE
 
 all: place
@@ -258,6 +258,11 @@ top-final: $(TOP)/final.odb $(TOP)/final.spef
 top-gds: $(TOP)/final.gds
 
 $(eval $(call views_rule,cme_top,$(TOP),$(TOP_FUNC_SDC)))
+
+# Feed the engine's drop analysis where the top's M7 straps cross it
+engine-feed-points: $(ENGINE)/5_pdn.odb $(TOP)/5_pdn.odb
+	@ENGINE_DB=$(ENGINE)/5_pdn.odb FEED_FILE=$(TOP)/reports/engine_feed_points.txt TOML=signoff/cme_engine.toml \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/engine_feed_points.tcl
 top-abstract: $(TOP)/views/cme_top.lef
 
 clean-top:
