@@ -28,6 +28,11 @@ set supply_pin_layer M9
 # The M7 straps cross each engine at this pitch or less for each net
 set strap_pitch_limit 20.0
 
+# Global placement keeps the top's own logic in the strip, north of the
+# engine array. Placed freely, it spread the cost capture registers of one
+# engine over three channels 240 um apart, and their clock subtree then had
+# 858 ps of slew.
+set place_north_of_macros 1
 set place_density 0.40
 set clock_buffer BUFx12_ASAP7_75t_L
 set hold_margin 6

@@ -10,13 +10,33 @@ set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints $func_sdc
 
+# Keep global placement north of the macros where the level asks for it,
+# so that its own logic stays together in the strip above them. The
+# blockage is removed again, so buffers added later may use the channels.
+set block [ord::get_db_block]
+set keepout {}
+if {[info exists place_north_of_macros] && $place_north_of_macros} {
+  set core [$block getCoreArea]
+  set north_edge [$core yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set north_edge [expr {max($north_edge, [[$inst getBBox] yMax])}]
+    }
+  }
+  set north_edge [expr {$north_edge + int($macro_halo_y * [$block getDbUnitsPerMicron])}]
+  set keepout [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $north_edge]
+  puts [format "Global placement kept north of %.2f um" [expr {$north_edge / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Place timing-driven at the slow corner
 global_placement -timing_driven -density $place_density
 connect_supplies
+if {$keepout ne ""} {
+  odb::dbBlockage_destroy $keepout
+}
 
 # Stitch the chains by clock net and location
 set flops [scan_flops]
-set block [ord::get_db_block]
 set groups {}
 if {[lindex $scan_chains 0 2] in {west east}} {
   set xs {}
