@@ -34,15 +34,22 @@ set m7_offset [expr {round($m7_offset * 1000) / 1000.0}]
 puts [format "M7 straps: %.3f um pitch for each net, %d per engine pitch of %.3f um" $m7_pitch $straps_per_engine $engine_pitch]
 
 # Build rails on M1 and M2 for the top's cells, M7 straps over everything,
-# and M8 and M9 for power only, with the supply pins on M9
+# and M8 and M9 for power only. Only the M9 straps reach the die edge, since
+# a strap extended to the boundary becomes a supply pin. M8 and M9 stand at
+# 20 um, because at 40 um the strip's worst cell dropped 2.02% against the
+# top's 2%.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+
+# Space the via cuts of the M2 to M7 stacks and of the M8 to M9 arrays by
+# the deck's rules, which pdngen's default arrays break (V6 cuts 34 nm apart
+# against 45)
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
