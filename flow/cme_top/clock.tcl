@@ -194,9 +194,12 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# Build the engine branch along the strip north of the array: a buffered
-# wire from the port to the middle, a buffer over each half and over each
-# column, and a leaf just north of each engine's clock pin
+# Build the engine branch: a buffered wire from the port to the middle of
+# the strip, and a spine for each row of engines just north of its clock
+# pins, with a buffer over each half and over each column and a leaf by
+# each pin. The south row's spine runs in the channel between the rows and
+# is fed down the middle channel, because a wire straight across a north
+# engine can take no repeater and routed about 100 ps later than estimated.
 set positions {}
 foreach pin $engine_pins {
   dict set positions [[$pin getInst] getName] [pin_center $pin]
@@ -211,14 +214,21 @@ set root_net [place_buffer engine_clock_root {*}$port_point $clock_net]
 set branch_driver [$block findInst engine_clock_root]
 set center_net [buffer_wire engine_clock_trunk $port_point [list $center_x $spine_y] $root_net 100]
 
-foreach half {west east} first {0 2} {
-  set half_x [expr {([lindex [engine_position $first] 0] + [lindex [engine_position [expr {$first + 1}]] 0]) / 2}]
-  set half_net [buffer_wire engine_clock_$half [list $center_x $spine_y] [list $half_x $spine_y] $center_net 100]
-  foreach column [list $first [expr {$first + 1}]] {
-    set column_x [lindex [engine_position $column] 0]
-    set column_net [place_buffer engine_clock_column_$column $column_x $spine_y $half_net]
-    foreach index [list $column [expr {$column + 4}]] {
+set middle_channel_x [expr {([[[$block findInst u_engine_1] getBBox] xMax] + [[[$block findInst u_engine_2] getBBox] xMin]) / 2}]
+set south_spine_y [expr {[lindex [engine_position 4] 1] + 3 * $dbu}]
+set south_center_net [buffer_wire engine_clock_south_trunk [list $center_x $spine_y] \
+  [list $middle_channel_x $south_spine_y] $center_net 100]
+
+foreach row {north south} row_y [list $spine_y $south_spine_y] row_x [list $center_x $middle_channel_x] \
+  row_net [list $center_net $south_center_net] offset {0 4} {
+  foreach half {west east} first {0 2} {
+    set west_x [lindex [engine_position [expr {$first + $offset}]] 0]
+    set east_x [lindex [engine_position [expr {$first + $offset + 1}]] 0]
+    set half_x [expr {($west_x + $east_x) / 2}]
+    set half_net [buffer_wire engine_clock_${row}_$half [list $row_x $row_y] [list $half_x $row_y] $row_net 100]
+    foreach index [list [expr {$first + $offset}] [expr {$first + $offset + 1}]] {
       lassign [engine_position $index] x y
+      set column_net [place_buffer engine_clock_column_$index $x $row_y $half_net]
       set leaf_net [place_buffer engine_clock_leaf_$index $x [expr {$y + 2 * $dbu}] $column_net]
       [[$block findInst u_engine_$index] findITerm clk] connect $leaf_net
     }
@@ -261,11 +271,14 @@ proc clock_offset {} {
 }
 
 # Delay the leaves of the earlier engines until every engine's clock pin
-# is within half a buffer of the latest
-for {set round 0} {$round < 8} {incr round} {
+# is within half a buffer of the latest one as first built. The target
+# stays fixed, since chasing the latest pin after each round let the pins
+# overtake each other without end.
+estimate_parasitics -placement
+set latest [tcl::mathfunc::max {*}[dict values [engine_arrivals]]]
+for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
   set arrivals [engine_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   puts "Engine clock pin arrivals: [dict map {index time} $arrivals {format %.1f $time}]"
   set early {}
   dict for {index time} $arrivals {
