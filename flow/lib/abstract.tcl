@@ -42,8 +42,28 @@ if {[file exists $spef]} {
 
 set view_dir $block_build/views
 file mkdir $view_dir
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-puts "Wrote $view_dir/${design}_$corner.lib"
+set view $view_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+# Give every input pin the cells' own transition limit of 320 ps. The
+# model's arcs hold only for the slews that the block's constraints assume,
+# and without a limit the top's repair leaves its long wires to the south
+# row of engines unbuffered, with over 1 ns of transition at the pins.
+set handle [open $view]
+set text [read $handle]
+close $handle
+if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+  utl::error FLW 71 "no time unit of ps or ns in $view"
+}
+set limit [expr {$unit eq "ps" ? "320" : "0.32"}]
+set count [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $limit;" text]
+if {!$count} {
+  utl::error FLW 72 "no input pins in $view"
+}
+set handle [open $view w]
+puts -nonewline $handle $text
+close $handle
+puts "Wrote $view with a transition limit on $count input pins"
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
