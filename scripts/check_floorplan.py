@@ -28,6 +28,12 @@ TARGETS = {
 # channels and die size were planned around.
 UTILIZATION_TOLERANCE = 2.0
 
+# Before the clock tree the netlist lacks the tree's buffers and the hold
+# and post-tree repair buffers. The final engine of the run record Second
+# pass held 5,249.0 um2 of standard cells and taps against 4,900.0 um2 at its
+# global placement, so a netlist without a tree is judged at that ratio.
+TREE_AND_REPAIR_GROWTH = 1.071
+
 # Allow the macro row to sit up to one cell row above the core's south edge
 ROW_HEIGHT_UM = 0.27
 
@@ -135,6 +141,14 @@ def check_utilization(block, target, macros):
     scale = block.getDbUnitsPerMicron() ** 2
     note(f"{cells} standard cells and taps, {cell_area / scale:.1f} um2, "
          f"over {free / scale:.1f} um2 of core less {len(macros)} macros")
+    has_tree = any(inst.getName().startswith("clkbuf_") for inst in block.getInsts())
+    if not has_tree:
+        note(f"{percent:.2f}% as placed, before the clock tree and its repairs")
+        percent *= TREE_AND_REPAIR_GROWTH
+        report("utilization", low <= percent <= high,
+               f"{percent:.2f}% projected with the tree and repair buffers (x{TREE_AND_REPAIR_GROWTH:.3f}), "
+               f"target {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f}")
+        return
     report("utilization", low <= percent <= high,
            f"{percent:.2f}% of the core less the macros, target {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f}")
 
