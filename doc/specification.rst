@@ -493,6 +493,11 @@ row.
 
 The north row of engines meets the strip directly. The south row is reached
 on M7 across the north row, with vias down in the channel between the rows.
+Global placement keeps the top's own logic in the strip, and only repeaters,
+tie cells and clock buffers are placed in the channels. The clock reaches
+the south row's clock pins along a spine in the channel between the rows,
+which is fed down the middle channel, because a wire across a north engine
+can take no repeater.
 The top's pin sides are fill on the west, candidates, ring, clocks, resets and
 test control on the north, results on the east, and the scan chains on the
 south.
@@ -532,8 +537,8 @@ Power grid
 The engine has standard-cell rails on M1 and M2, straps on M5 and M6, and its
 supply pins on the M6 straps. The top's M7 straps cross each engine at a pitch
 of 20 um or less for each net and are joined to the engine's M6 straps at the
-crossings. Above them the top has M8 straps and M9 straps, and the M9 straps
-are its supply pins.
+crossings. Above them the top has M8 straps and M9 straps at a pitch of
+20 um, and the M9 straps are its supply pins.
 
 Static IR drop is held within 3% per rail in total, shared as 1% in the
 engine and 2% in the top. The engine's drop is computed fed at the top's M7
@@ -595,6 +600,12 @@ counts for each setting of ``PIXELS``:
 pair-rate goal. The flow sizes the engine outline from the synthesized area at
 51% standard-cell utilization, so the planned 112 um square remains an
 estimate.
+
+The first routed engine held 5,201 um2 of standard cells and taps, 53.2% of
+a core of 110.16 um by 114.21 um (423 rows) less the macros. The core was
+then given 438 rows, 110.16 um by 118.26 um, which leaves 10,218 um2 beside
+the macros, so the same cells stand at 50.9%. With the margins for the edge
+vias the engine's outline is 112.32 um by 122.58 um.
 
 The final drop adds about 8% more logic in the same outline, so it starts at
 about 51% x 1.08 = 55% utilization.
