@@ -130,7 +130,7 @@ endef
 # $(call finish_rules,design,build folder,sdc files,extra inputs,extra gds,cells allowed without layout)
 define finish_rules
 $(call extract_rule,$(1),$(2),11_route)
-$(call stage_rule,$(1),$(2),12_route_eco,$(2)/11_route.odb,flow/lib/route_eco.tcl,$(3),$(4) $(2)/11_route.spef)
+$(call stage_rule,$(1),$(2),12_route_eco,$(2)/11_route.odb,flow/lib/route_eco.tcl,$(3),$(4) $(2)/11_route.spef $(wildcard flow/$(1)/clock_eco.tcl))
 $(call stage_rule,$(1),$(2),final,$(2)/12_route_eco.odb,flow/lib/final.tcl,$(3),$(4))
 $(call extract_rule,$(1),$(2),final)
 
@@ -243,9 +243,9 @@ top-gpl: $(TOP)/7_gpl.odb
 top-place: $(TOP)/8_place.odb $(TOP)/reports/8_place.png
 
 $(eval $(call stage_rule,cme_top,$(TOP),9_cts,$(TOP)/8_place.odb,flow/cme_top/clock.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(ENGINE_VIEWS)/cme_engine.lef $(MACRO_LIBS_slow_cme_top) $(MACRO_LIBS_fast_cme_top)))
-$(eval $(call stage_rule,cme_top,$(TOP),10_eco,$(TOP)/9_cts.odb,flow/cme_top/eco.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(ENGINE_VIEWS)/cme_engine.lef $(MACRO_LIBS_slow_cme_top) $(MACRO_LIBS_fast_cme_top)))
+$(eval $(call stage_rule,cme_top,$(TOP),10_eco,$(TOP)/9_cts.odb,flow/cme_top/eco.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(ENGINE_VIEWS)/cme_engine.lef $(MACRO_LIBS_slow_cme_top) $(MACRO_LIBS_fast_cme_top) flow/cme_top/clock_skew.tcl))
 
-$(eval $(call stage_rule,cme_top,$(TOP),11_route,$(TOP)/10_eco.odb,flow/cme_top/route.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS)))
+$(eval $(call stage_rule,cme_top,$(TOP),11_route,$(TOP)/10_eco.odb,flow/cme_top/route.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS) flow/cme_top/clock_skew.tcl))
 
 # The engine's GDS fills its cells; the SRAMs stay black boxes
 $(eval $(call finish_rules,cme_top,$(TOP),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS),$(ENGINE)/final.gds,fakeram_.*))
