@@ -130,7 +130,7 @@ endef
 # $(call finish_rules,design,build folder,sdc files,extra inputs,extra gds,cells allowed without layout)
 define finish_rules
 $(call extract_rule,$(1),$(2),11_route)
-$(call stage_rule,$(1),$(2),12_route_eco,$(2)/11_route.odb,flow/lib/route_eco.tcl,$(3),$(4) $(2)/11_route.spef $(wildcard flow/$(1)/clock_eco.tcl))
+$(call stage_rule,$(1),$(2),12_route_eco,$(2)/11_route.odb,flow/lib/route_eco.tcl,$(3),$(4) $(2)/11_route.spef)
 $(call stage_rule,$(1),$(2),final,$(2)/12_route_eco.odb,flow/lib/final.tcl,$(3),$(4))
 $(call extract_rule,$(1),$(2),final)
 

@@ -7,9 +7,15 @@ source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 stage_banner "post-route timing repair of $design"
 load_stage 11_route
 
-# The top's repair is not run in this pass, since its second detailed
-# route would take about as long as the first, and its timing stands open.
-if {$design eq "cme_top"} {
+# Keep the engine's route as it stands. Its repair added 216 hold buffers
+# by the north pins, and the incremental detailed route then ended after 64
+# iterations with 471 violations (spacing of gated clock roots to the rails,
+# shorts among the new buffers' nets), against none on the route before it.
+# The engine's remaining hold misses stand open instead. The top's repair
+# is not run in this pass either, since its second detailed route would
+# take about as long as the first (25 minutes for the first iteration), and
+# its timing stands open.
+if {$design in {cme_engine cme_top}} {
   save_stage 12_route_eco
   exit
 }
@@ -38,16 +44,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair slew, then timing in the functional mode, then hold on the chains
-# in the shift mode. The slew margin covers the step from these parasitics
-# to sign-off's, where 16 pins of the first resized engine read up to 336 ps
-# against 320.
+# Repair in the functional mode, then hold on the chains in the shift mode
 global_route -start_incremental
-set eco_nets {}
-if {[file exists $::env(FLOW_DIR)/$design/clock_eco.tcl]} {
-  source $::env(FLOW_DIR)/$design/clock_eco.tcl
-}
-repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 read_constraints $shift_sdc
@@ -87,9 +85,6 @@ foreach inst [$block getInsts] {
       dict set nets [$net getName] $net
     }
   }
-}
-foreach net $eco_nets {
-  dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
   set wire [$net getWire]
