@@ -21,11 +21,28 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Give each engine pin that is tied off a tie cell of its own. Synthesis
+# leaves one tie cell for the eight ctx_diffwtd pins, whose net then spans
+# the die with about 3 ns of transition.
+set tie_cell [get_lib_cells */[lindex $tie_low 0]]
+set tie_library [get_name [get_property [lindex $tie_cell 0] library]]
+repair_tie_fanout -separation 2 $tie_library/[lindex $tie_low 0]/[lindex $tie_low 1]
+estimate_parasitics -placement
+
 # Repair slew and capacitance first, since the trees' buffers moved cells
-# away from the nets that placement had buffered
-repair_design
+# away from the nets that placement had buffered. The margin covers the
+# detours of routed wires to the south row of engines.
+repair_design -slew_margin 10
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+
+source $::env(FLOW_DIR)/cme_top/clock_skew.tcl
+delay_late_enables
+advance_late_launches
+connect_supplies
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 connect_supplies
 

@@ -35,10 +35,20 @@ proc legalize_and_reroute {} {
 # Timing is repaired after detailed routing from the extracted parasitics,
 # since repair_timing on global-route parasitics made no progress in 14
 # minutes on a trial top.
-repair_design
+repair_design -slew_margin 10
 legalize_and_reroute
 check_placement -verbose
 report_stage_timing 11_route.repaired
+
+# Clock the gates whose registers still launch late paths on the global
+# routes earlier, where the paths into them allow
+source $::env(FLOW_DIR)/cme_top/clock_skew.tcl
+global_route -start_incremental
+advance_late_launches
+connect_supplies
+global_route -end_incremental -congestion_report_file $report_dir/11_route.skew.rpt
+estimate_parasitics -global_routing
+report_stage_timing 11_route.skewed
 
 # Route in detail, within the layers set above
 detailed_route -output_drc $report_dir/11_route.drc.rpt -verbose 1
