@@ -1,0 +1,137 @@
+Second pass
+===========
+
+The first pass left both levels with misses in sign-off (run records Engine
+sign-off and Top sign-off). This pass changed the flow at both levels and
+built both again from synthesis. Figures come from the flow's own reports in
+``build/<level>/reports`` and from ``signoff run`` where named.
+
+Engine
+------
+
+Causes found in the first pass, and the fix for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Miss
+     - Cause
+     - Fix
+   * - ``rtl``: 276 of 5,234 registers not matched
+     - Yosys's memory passes in ``synth`` dropped constant bits of the
+       unpacked arrays (``u_interp_h.term``) and widened the words of others
+       (``u_satd_4x4.butterfly``, ``magnitude``), which renumbered the flops
+     - ``flow/lib/synth.tcl`` maps those arrays to registers (``proc``,
+       ``memory_collect``, ``memory_map``) before ``synth`` (1eccf58)
+   * - Utilization 53.2% against 51%
+     - hold and repair buffers added 7% after placement in a core sized
+       from the synthesized area
+     - 438 rows instead of 423: the core is 110.16 um by 118.26 um and the
+       die 112.32 um by 122.58 um (4a8d9ec)
+   * - Supply pins on M5 as well as M6
+     - the M5 straps were extended to the die edge
+     - only the M6 straps reach the edge (4a8d9ec)
+   * - Hold -12.7 ps at the port input registers (fast corner)
+     - the mean clock arrival that the port budgets count from fell by
+       about 22 ps from the placed estimate (203.1 ps) to the routed engine
+       (181.4 ps), while the port registers' ungated branch barely moved
+     - a second hold pass in ``10_eco`` with the port inputs' earliest
+       arrival 25 ps ahead of the budget (4a8d9ec)
+   * - Clock pin slew 64.3 ps at the typical corner against 60
+     - see the post-route repair below; the sink clusters were also
+       narrowed from 40 to 30 um (4a8d9ec)
+     -
+   * - IR drop fed at the wrong points
+     - the configuration's ``power.sources`` assumed a 20 um strap pitch and
+       an older 109.62 um outline, so the north 13 um of the engine had no
+       source and the rest did not match the top's M7 straps (17.52 um
+       pitch for each net)
+     - ``scripts/engine_feed_points.tcl`` (``make engine-feed-points``)
+       writes the sources from the top's strap report and the engine's M6
+       straps: 154 VDD and 132 VSS points (c6273a7)
+
+The resized engine, from synthesis to GDS at commit c6273a7 (``make
+engine-abstract engine-gds``, eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - Hold WNS slow / fast (ps)
+     - Cell area (um2)
+     - Utilization
+   * - ``8_place``
+     - +79.2
+     - +12.2 / -0.2
+     - 4,965.0
+     - 48.6%
+   * - ``9_cts``
+     - +45.0
+     - -69.5 / -55.0
+     - 5,114.4
+     - 50.0%
+   * - ``10_eco``
+     - +44.3
+     - +22.5 / +4.6
+     - 5,249.0
+     - 51.4%
+
+The port hold pass inserted 418 hold buffers. The detailed route ended with
+no violations. ``scripts/check_final.py`` read 51.37% (5,249.0 um2 of cells
+and taps over 10,218.6 um2) and supply pins on M6 only.
+
+A whole ``signoff run signoff/cme_engine.toml`` on that final engine (without
+``--record``) ended FAIL. Its lines for the checks that did not pass::
+
+    FAIL  electrical   7 of 13 items passed, 485 s
+            fail slew/func/SS: 16 pins over; worst _41450_/B 0.3357 ns (at most 0.32), _41732_/B 0.3357 ns (at most 0.32)
+    OPEN  slack        34 of 36 items passed, 486 s
+            fail hold/func/FF: -0.007784 ns (at least 0), u_src_store.beats[508]_reg/QN to reset_q_reg/SI; 3 of 10676 endpoints miss, by 0.01458 ns in all
+    OPEN  clocks       7 of 10 items passed, 796 s
+            fail port_skew/func/SS/clk: 0.046796 ns (at most 0.04545), fill_valid_q_reg/CLK at 0.3814, mean 0.3346; 3 of 240 port registers over
+            fail slew/func/TT: 76.584 ps (at most 60), u_interp_v.g_lane[1].g_tap[5].u_tap.data[2]_reg/CLK; 2 of 5136 pins over
+    FAIL  rtl          7 of 8 items passed, 895 s
+            fail pending/*: nothing fails under the pending row cme_engine:rtl: remove the row
+            note: not a full proof: 14 of 15968 compare points rest on 20000 random cycles (quarter_sum[0], quarter_sum[10], quarter_sum[11] and 11 more)
+
+So ``rtl`` now passes (its pending row had to go), and the port hold misses
+are gone. The remaining misses were read as follows:
+
+- All 16 slew pins are loads of one net (``net1645``, 63 loads on a
+  ``BUFx6f``). The flow's own extraction gives the cut layers no resistance,
+  so its slews are lower than sign-off's. With the kit's via resistances
+  from the platform's ``setRC.tcl`` given to the cut layers (0dddf5a, set
+  aside again in 370924c, see below), the flow read the port registers at
+  381.4 ps against a mean of 334.5 ps, the same as sign-off.
+- The two clock pins at 76.6 ps share a leaf with a bank's clock pin 25 um
+  away. The clock stage hangs each bank on the nearest register leaf.
+- The port registers sit 47 ps after the mean, on a branch that the tree
+  builder balanced with 13 delay buffers on estimated wires.
+
+A post-route repair was then tried as ``12_route_eco`` (4bea859): a clock
+buffer of its own for each bank, fed from the net above its leaf; one of the
+13 delay buffers taken out of the port branch (its registers then about 25
+ps from the mean); ``repair_design`` with a 10% slew margin; setup and hold
+from the extracted parasitics at both corners; and an incremental route of
+the nets of the 13 new cells (4 bank buffers, 2 slew buffers, 7 hold
+buffers). Its log::
+
+    Port registers clocked at 381.4 ps against a mean of 334.5 ps, 1 of 13 delay buffers taken out
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    Routing 26 nets of 13 new or changed cells again
+    [INFO DRT-0199]   Number of violations = 550.
+    [INFO DRT-0199]   Number of violations = 407.
+
+The detailed route of the reloaded block searched the whole engine again
+and found 550 violations (272 of M2 spacing, 137 of M1 spacing, 29 M2
+shorts), far from the 26 nets, which is what stopped the first pass's repair
+after 64 iterations. Its first repair iteration took 15 minutes with the top
+routing beside it. The repair was stopped there and set aside with the via
+resistances (370924c), so that the engine stands as routed and its views
+are the ones the top is built with. Its misses stand in ``signoff/pending``.
+The next step is to make these fixes before the detailed route: the banks'
+clock buffers and the port branch in the clock stage, and a slew margin in
+placement and post-tree repair.
