@@ -51,7 +51,7 @@ Causes found in the first pass, and the fix for each:
        writes the sources from the top's strap report and the engine's M6
        straps: 154 VDD and 132 VSS points (c6273a7)
 
-The resized engine, from synthesis to GDS at commit c6273a7 (``make
+The resized engine, from synthesis to GDS with the files of commit 8153cae (``make
 engine-abstract engine-gds``, eight threads):
 
 .. list-table::
