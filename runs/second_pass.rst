@@ -135,3 +135,48 @@ are the ones the top is built with. Its misses stand in ``signoff/pending``.
 The next step is to make these fixes before the detailed route: the banks'
 clock buffers and the port branch in the clock stage, and a slew margin in
 placement and post-tree repair.
+
+Top
+---
+
+The first pass's top missed setup by 340.9 ps and hold by 135.2 ps, its
+cost capture registers' clock pins slewed 858 ps, its grid broke V6 spacing
+and its drop was 2.02% (run record Top sign-off). Trials in scratch folders
+from the first pass's placed netlist, with the engine views of the first
+pass, four threads each, showed these causes:
+
+- The placer spread the top's own logic into the channels between engines.
+  The capture registers of engine 4 stood in three channels 120 and 240 um
+  apart (at x = 121, 242 and 365 um), so their gated clock subtree ended in
+  a 285 ps wire. Global placement now runs with a blockage over the engine
+  array, removed afterwards, so the logic stays in the strip while
+  repeaters and clock buffers can still use the channels (2413174).
+- No transition limit reached the engine pins, since the engines' timing
+  views carried none. After placement, wires to the south row reached the
+  pins with 1.0 to 1.3 ns of transition, and ``repair_design`` saw only five
+  violations. The views now give every input pin the cells' 320 ps limit
+  (8153cae); ``repair_design`` then inserted 1,042 buffers in 515 nets at
+  placement.
+- One tie cell drove the eight ``ctx_diffwtd`` pins across the die with
+  2.9 ns of transition. The post-tree repair now gives each engine a tie
+  cell of its own (``repair_tie_fanout``).
+- The fill capture gate's enable, from ``fill_valid`` through the fill ready
+  register at the strip's center, missed setup by 31 to 41 ps, since a gate
+  is clocked one subtree ahead of its registers. The post-tree repair now
+  delays the clock of such a gate by as many buffers as its registers can
+  give (three for this gate, whose registers had 508 ps to spare).
+- The south row's clock pins were reached across the north engines, where
+  no repeater can stand. They are now fed from a spine in the channel
+  between the rows, reached down the middle channel (fbc3be0). In the
+  placement estimate the north row's pins then arrived at 268 ps and the
+  south row's at 363 ps before the leaves were balanced.
+
+One trial held the fill broadcast's last stage (``bcast_*_reg``, 139
+registers) at the middle of the strip, since from its place at the west end
+the wire to the farthest engine pin ran about 540 um. Global routing of that
+trial was still removing overflow after 30 iterations of its second pass, so
+the change was dropped.
+
+The grid's M2 to M7 via stacks now use a cut pitch of 0.078 um, the M8 and
+M9 straps stand at 20 um, and only the M9 straps reach the die edge
+(2413174).
