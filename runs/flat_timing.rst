@@ -356,12 +356,71 @@ Since the development inputs fail the checks anyway, the self-test looks for
 the failure line of each bad input, not the exit code alone, and fails if a
 session passes.
 
+Second pass, final netlists
+---------------------------
+
+``make flat-checks`` ran on the final netlists and SPEF of both levels of
+the second pass (engine built from the files of commit 8153cae, top from
+those of 925814a, run record Second pass). Flat timing fails, and the skew
+across the hierarchy passes.
+
+.. list-table:: Flat timing (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Violating
+     - Hold WNS
+     - Hold TNS
+     - Violating
+   * - func
+     - slow
+     - -240.0
+     - -22,955.7
+     - 254
+     - +13.2
+     - 0
+     - 0
+   * - func
+     - fast
+     - +76.8
+     - 0
+     - 0
+     - -7.2
+     - -237.8
+     - 59
+   * - shift
+     - slow
+     - -0.9
+     - -0.9
+     - 1
+     - +35.9
+     - 0
+     - 0
+   * - shift
+     - fast
+     - +213.3
+     - 0
+     - 0
+     - +11.8
+     - 0
+     - 0
+
+The setup misses are those of the top's own sign-off (the fill broadcast to
+the south row, and ``scan_out`` in func mode), a little worse flat. The top's
+registers average 676.2 ps at the slow corner (408.3 ps fast). Each engine's
+mean lies within 12.4 ps of it in the north row and 31.9 to 47.8 ps ahead of
+it in the south row (within 28.7 ps at the fast corner), against the 145 ps
+bound, and the worst register pair across an engine pin is 117.0 ps at the
+slow corner (``u_cand_intake.rst_n_reg`` to ``u_engine_2/reset_q_reg``) and
+76.9 ps at the fast corner, against 190 ps. In the first pass the south row
+was 99 to 136 ps behind the top.
+
 Not run
 -------
 
-The targets were not run on the top's final netlist and SPEF, which did not
-exist yet. The top's figures above rest on estimated wires and will change
-with its routing, and no result here is a sign-off figure. OpenROAD can link
-the engines as hierarchy only with ``link_design -hier``, which it marks as in
-development, and it took 514 s to read the top's SPEF and one engine's, so
-the scripts require OpenSTA (``sta``).
+OpenROAD can link the engines as hierarchy only with ``link_design -hier``,
+which it marks as in development, and it took 514 s to read the top's SPEF
+and one engine's, so the scripts require OpenSTA (``sta``).

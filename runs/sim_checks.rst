@@ -246,3 +246,13 @@ fails on the tie net unless it is renamed by hand as the final stage now
 does. The self-test of the top ran on the ``9_cts`` netlist only. The RTL check has no self-test of
 its own. The reset check holds every data input at 0, so it shows only that
 the reset clears the control state, not that it stays known under traffic.
+
+Second pass
+-----------
+
+``make sim-checks`` ran on the final netlists of the second pass (engine
+from the files of commit 8153cae, top from those of 925814a) and passed: the
+engine's two chains of 2,568 flops and the top's 18 chains (3,778 scan flops
+of its own, the engine chains through the top's repeaters) each shifted a
+pattern through, and no control output of either level was unknown after
+reset in the four-state run. The self-tests were not run again in this pass.

@@ -134,6 +134,50 @@ the macros.
      - 0 router violations, drc 25,667 V6 markers
      - 3,289.2 (sign-off, no taps)
      - strip and channels
+   * - engine second pass
+     - files of ``8153cae``
+     - engine
+     - GDS, whole sign-off (OPEN)
+     - +23.3 (sign-off)
+     - 0
+     - +22.5 / +4.6 (``10_eco``); -7.8 (sign-off, fast)
+     - 0
+     - 0 router violations, drc PASS
+     - 5,249.0
+     - 51.37%
+   * - engine second pass, post-route repair
+     - ``4bea859``
+     - engine
+     - incremental detailed route, stopped
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 407 router violations after the first repair iteration
+     - not recorded
+     - not recorded
+   * - top trials 2 to 6
+     - working tree between ``8153cae`` and ``925814a``
+     - top
+     - global route (scratch folders, first-pass engine views)
+     - -192.2 to -91.0 (global routes)
+     - -5,702 to -1,380
+     - +10.2 to +15.4 / -8.7 to -6.9
+     - 0 (trial 4: still removing overflow, stopped)
+     - not run
+     - 3,121 at the tree (trial 2)
+     - strip
+   * - top second pass
+     - files of ``925814a``
+     - top
+     - GDS, whole sign-off
+     - -216.8 (global routes); -182.3 (sign-off)
+     - -11,463 (global routes)
+     - +2.5 / -5.7 (global routes); -7.2 (sign-off, fast)
+     - 0
+     - 0 router violations after 19 stubborn-tile iterations
+     - see run record
+     - strip and channels
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the

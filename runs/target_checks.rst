@@ -252,3 +252,17 @@ Not run
 The group target ``make target-checks`` was run on run B's inputs only,
 where it ran all three checks and failed on check-final and on the missing
 final netlists. Its three parts were run one by one on the final files.
+
+Second pass
+-----------
+
+``make target-checks`` ran whole on the final files of the second pass
+(engine from the files of commit 8153cae, top from those of 925814a) and
+passed: ``check-final`` 15 of 15 (engine utilization 51.37%, supply pins only
+on M6 in the engine and on M9 in the top, channels 10.092 to 10.320 um, all
+325 top pins and 246 engine pins on their planned sides), SLVT 0.36% in the
+engine, 0.88% in the top's own cells and 0.40% in all (1,278 of 319,993
+cells), and idle over full load 12.57% at the slow corner (9.499 mW over
+75.557 mW) and 6.35% at the typical corner (5.531 mW over 87.135 mW), with
+99.80% of the pins annotated from the simulation. The self-tests were not
+run again in this pass.
