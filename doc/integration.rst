@@ -220,12 +220,29 @@ Chains stay within one clock domain. The synchronizers are not scanned.
 
 Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
 
-Not yet delivered
------------------
+Layout figures
+--------------
 
-The layout views (GDS, LEF, Liberty, routed netlist and SPEF) come from
-later runs of the flow, and these notes were written before them. Pin
-positions, the outline, area, clock insertion delay, power and chain lengths
-are therefore not given here, and will be taken from those runs. The final drop, which adds
-COMPOUND_DIFFWTD, is not yet delivered. In the first stepping the CTRL bit
-COMPOUND_TYPE reads 0 and ignores writes.
+The figures below come from the layout of the first stepping built from the
+files of commit 925814a (run record Second pass). The block is not signed off yet,
+and ``signoff/pending`` lists what is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``cme_top``
+     - ``cme_engine``
+   * - Outline
+     - 491.088 um by 291.060 um
+     - 112.320 um by 122.580 um
+   * - ``clk`` insertion delay at the slow corner, from the timing view
+     - 299.9 ps to 735.4 ps
+     - 273.9 ps to 360.0 ps
+   * - Supply pins
+     - M9 straps
+     - M6 straps
+
+The final drop, which adds COMPOUND_DIFFWTD, is not yet delivered. In the
+first stepping the CTRL bit COMPOUND_TYPE reads 0 and ignores writes.

@@ -180,3 +180,62 @@ the change was dropped.
 The grid's M2 to M7 via stacks now use a cut pitch of 0.078 um, the M8 and
 M9 straps stand at 20 um, and only the M9 straps reach the die edge
 (2413174).
+
+The top of the second pass, built by ``make top-gds top-abstract`` from the
+files of commit 925814a with the engine views of the second pass's engine
+(die 491.088 um by 291.060 um, channels 10.320 and 10.092 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - Hold WNS slow / fast (ps)
+   * - ``10_eco``
+     - -15.0
+     - +17.9 / +6.0
+   * - ``11_route.global``
+     - -248.5
+     - +2.5 / -5.7
+   * - ``11_route.repaired``
+     - -216.8
+     - +2.5 / -5.7
+   * - sign-off, extracted
+     - -182.3
+     - -7.2 (fast)
+
+The clock stage put the engine clock pins at 335.1 to 379.8 ps and, after 12
+delay buffers on the top's side, the top's registers within 8.4 ps of the
+engines' in the placement estimate. Global routing had no overflow, with M7
+at 1.5% of its capacity: the router took the wires to the south row through
+the channels on M2 to M6 rather than across the north engines on M7.
+``repair_design`` inserted 233 buffers after global routing, and the gate
+skew step found no gate to advance. The detailed route needed 19 stubborn
+tile iterations after its main passes (10,227, 1,481 and 1,185 violations)
+to reach 0, about two hours at eight threads with other runs beside it.
+
+The whole ``signoff run`` ended OPEN with 24 checks passed (run record Top
+sign-off): DRC, IR drop (1.05% and 0.89%) and crossings now pass. Open:
+
+- setup -182.3 ps from the fill broadcast's last stage, which stands in the
+  west part of the strip (``bcast_data[88]_reg`` at x = 61 um), to the fill
+  pins of ``u_engine_7`` and ``u_engine_6``, over 400 um and more of
+  channel wire; and ``scan_out`` in func mode, -111.6 ps;
+- 145 pins over the 320 ps transition limit on those long runs;
+- the fill capture registers 61.2 ps from the top's mean clock arrival
+  (limit 45.45 ps), since the post-tree repair delayed their gate's clock by
+  two buffers for the gate's enable setup; the two fixes must be made
+  together, for instance by placing the fill ready register, the enable gate
+  and the clock gate by the fill pins;
+- 20 clock pins over 60 ps at the typical corner (worst 99.7 ps at
+  ``u_dispatch.credit_q[5]_reg``), and hold -7.2 ps at 43 endpoints.
+
+The south row's wires are the top's main miss. The setup figure improved by
+159 ps over the first pass, but a wire to a south engine's pins cannot take a
+repeater where it crosses a north engine, and the channels are 10 um wide.
+The attempts so far: a placed strip with buffered channels (this pass), a
+middle placement of the broadcast's last stage (dropped for routing
+overflow), and earlier gate clocks for late launches (no gate qualified).
+What is left to try is a stage of its own for the south row, which needs an
+RTL change with this run as its reason, or repeater sites reserved inside
+the engine's outline.

@@ -1,111 +1,63 @@
 Top sign-off
 ============
 
-``signoff run signoff/cme_top.toml --record`` ran on the final top
-database (``make top-gds`` at 2adb00f: the top's clock trees of the run
-record Top clock tree, repair after the tree, detailed route with no router
-violations, fill, GDS with the engine's GDS merged) and the final engine's
-views. The pending list held no row for the top, so that every miss of this
-first run is shown as it stands, and the verdict is FAIL. The tool's lines::
+``signoff run signoff/cme_top.toml --record -j 8`` ran on the final top of
+the second pass (built from the files of commit 925814a with the engine views
+of the files of commit 8153cae, run record Second pass), with the pending
+list of commit b94333e. The verdict is OPEN: 24 checks passed, and ``slack``,
+``clocks``, ``electrical`` and ``levels`` (the engine's OPEN run) are open,
+each with its row in ``signoff/pending``. DRC, IR drop and crossings, which
+failed in the first pass, now pass. The tool's own lines (repeated fail lines
+of other corners and modes left out, pending reasons shortened)::
 
-    N/A   frozen       the configuration freezes nothing
+    signoff 1.6d: cme_top (block, asap7); logs in /var/cache/kanjira-build/signoff/cme_top
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  size         2 of 2 items passed, 45 s
-    PASS  structure    6 of 6 items passed, 58 s
-    PASS  design       14 of 14 items passed, 89 s
-    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  structure    6 of 6 items passed, 66 s
     N/A   antenna      the kit has no antenna rules
-    PASS  bench        15 of 15 items passed, 233 s
-    FAIL  crossings    5 of 12 items passed, 285 s
-    PASS  coverage     3 of 3 items passed, 287 s
-    PASS  gatesim      22 of 22 items passed, 305 s
-    PASS  rtl          6 of 6 items passed, 315 s
-    PASS  grid         7 of 7 items passed, 384 s
-    PASS  parasitics   3 of 3 items passed, 535 s
-    FAIL  electrical   7 of 13 items passed, 542 s
-    FAIL  slack        27 of 39 items passed, 546 s
-    PASS  placement    4 of 4 items passed, 547 s
-    PASS  corners      11 of 11 items passed, 547 s
-    PASS  macros       7 of 7 items passed, 555 s
-    PASS  power        4 of 4 items passed, 557 s
-    FAIL  clocks       14 of 16 items passed, 773 s
-    PASS  constrained  19 of 19 items passed, 774 s
-    PASS  exceptions   3 of 3 items passed, 774 s
-    PASS  sdc          21 of 21 items passed, 777 s
-    PASS  mutants      2 of 2 items passed, 870 s
-    PASS  lvs          7 of 7 items passed, 959 s
-    PASS  routing      6 of 6 items passed, 985 s
-    FAIL  ir           1 of 2 items passed, 1036 s
-    FAIL  drc          3 of 4 items passed, 2482 s
+    PASS  design       14 of 14 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 205 s
+    PASS  bench        15 of 15 items passed, 218 s
+    PASS  placement    4 of 4 items passed, 219 s
+    PASS  crossings    12 of 12 items passed, 242 s
+    PASS  grid         7 of 7 items passed, 367 s
+    PASS  parasitics   3 of 3 items passed, 443 s
+    OPEN  electrical   7 of 13 items passed, 443 s
+            fail slew/func/SS: 145 pins over; worst wire7717/A 0.5494 ns (at most 0.32), u_engine_6/pair_data[19] 0.4627 ns (at most 0.32) [open: see signoff/pending]
+    OPEN  slack        34 of 39 items passed, 444 s
+            fail output_setup/func/SS: -0.11159 ns (at least 0), u_engine_1/scan_out[0] to scan_out[4]; 7 of 95 endpoints miss, by 0.3773 ns in all [open: see signoff/pending]
+            fail setup/func/SS: -0.18227 ns (at least 0), bcast_data[88]_reg/QN to u_engine_7/fill_data[88]; 195 of 9376 endpoints miss, by 12.52 ns in all [open: see signoff/pending]
+            fail hold/func/FF: -0.007169 ns (at least 0), list1_vector[115]_reg/QN to initial_data[51]_reg/D; 43 of 9369 endpoints miss, by 0.1391 ns in all [open: see signoff/pending]
+            fail output_setup/shift/SS: -0.00095 ns (at least 0), rst_n to res_valid; 1 of 95 endpoints miss, by 0.00095 ns in all [open: see signoff/pending]
+    PASS  corners      11 of 11 items passed, 446 s
+    PASS  macros       7 of 7 items passed, 476 s
+    PASS  coverage     3 of 3 items passed, 490 s
+    PASS  rtl          6 of 6 items passed, 507 s
+    PASS  gatesim      22 of 22 items passed, 523 s
+    PASS  constrained  19 of 19 items passed, 658 s
+    OPEN  clocks       11 of 16 items passed, 658 s
+            fail port_skew/func/SS/clk: 0.061166 ns (at most 0.04545), u_fill_intake.capture_data_q[119]_reg/CLK at 0.7373, mean 0.6762; 129 of 265 port registers over [open: see signoff/pending]
+    PASS  exceptions   3 of 3 items passed, 659 s
+    PASS  sdc          21 of 21 items passed, 662 s
+    PASS  power        4 of 4 items passed, 672 s
+    PASS  lvs          7 of 7 items passed, 783 s
+    PASS  routing      6 of 6 items passed, 798 s
+    PASS  ir           2 of 2 items passed, 1335 s
+    PASS  mutants      2 of 2 items passed, 1744 s
+    PASS  drc          3 of 3 items passed, 3089 s
     OPEN  levels       0 of 1 items passed, 0 s
+            fail cme_engine: build/signoff/cme_engine/report.json says OPEN [open: see signoff/pending]
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
-    SIGNOFF FAIL cme_top (not signed off): 21 passed; failed: crossings, ir, drc, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, goals, faults, record
+    figures: bench_block_cycles=1909 bench_full_start_ns=324 bench_full_end_ns=14215 bench_idle_start_ns=14488 bench_idle_end_ns=17214 synth_cells=15522 die_area_um2=1.4294e+05 core_area_um2=1.3957e+05 cell_area_um2=3249.7 wire_length_um=5.0513e+05 power_mw=192.08 period_ns=0.909 setup_slack_ns=-0.18227 hold_slack_ns=-0.007169 timed_endpoints=18914 exceptions=12 excepted_endpoints=278 max_delays_ns=10.909
+    SIGNOFF OPEN cme_top (not signed off): 24 passed; open: slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
-Figures: setup slack -340.9 ps, hold slack -135.9 ps, 18,914 timed
-endpoints, 192.5 mW at the typical corner in the top workload's full-load
-window (eight engines at 23.2 mW each from their own run), own cell area
-3,289.2 um2, 504,390 um of signal wire, 15,522 cells at synthesis.
-
-Causes
-------
-
-- ``slack``: setup -340.9 ps at the slow corner (290 endpoints, worst
-  ``cost_tag[24]_reg/QN`` to the clock-gate enable of ``u_rank.g_hold[4]``),
-  hold -135.2 ps at the fast corner (537 endpoints, worst on a scan path
-  into the top's cost capture register ``cost_data[85]_reg``), pulse width
-  -476.7 ps at that register's clock pin, and -8.2 ps at two scan outputs. The top's
-  post-route repair was not run in this pass.
-- ``electrical`` and ``clocks``: the cost capture registers behind
-  ``u_dispatch.g_engine[*].u_gate_capture`` slew up to 858 ps at their clock
-  pins (202 pins over 320 ps at the slow corner; 169 over the 60 ps clock
-  bar at the typical corner). Those registers sit by the engines, far from
-  their gates, and the trial tree had already shown 60 to 100 ps wires in
-  these subtrees.
-- ``ir``: 2.02% of VDD at ``gate_clock_delay_1_22`` against 2%, fed at the
-  36 M9 pins.
-- ``crossings``: the ``[[crossing]]`` entries named the RTL registers
-  without the netlist's ``_reg`` suffix and matched nothing. The entries
-  now use the netlist's names (commit after this run); ``crossings`` has not
-  been run again.
-- ``drc``: 25,667 markers of V6.S.1-2-3 (45 nm between V6 cuts) in the
-  via arrays between the top's M6 and M7 straps, on the 290 windows that the
-  deck read of 1,450; the top's grid script needs a wider ``-cut_pitch`` on
-  that connection. The 190,045 markers in the 18 rules that stock blocks
-  break too are not judged.
-- ``levels`` stays open while the engine's run is OPEN.
-
-Own checks on the final netlists
---------------------------------
-
-Run at 2adb00f's databases with the scripts of the last commit of this pass.
-
-=====================  ===========================================================  ======
-Check                  Result                                                       Time
-=====================  ===========================================================  ======
-``sim-checks``         PASS: both engine chains (2,568 flops each) and all 18 top   12 min
-                       chains shift (3,702, 76 and 16 x 2,568 flops); no control
-                       output unknown after reset at either level
-``flat-timing``        FAIL: func slow setup -340.8 ps (310 endpoints), hold -85.4  9 min
-                       ps; func fast hold -138.4 ps (557); shift passes (+107.2 /
-                       +35.0 ps slow, +270.0 / +12.0 ps fast)
-``hier-skew``          FAIL: engine means -8.1 to +136.1 ps from the top's 665.3    8 min
-                       ps (south row 4 to 6 late by 99 to 136 ps); nine register
-                       pairs across the engine pins over 190 ps
-``check-final``        FAIL on engine utilization 53.22% (51% +/- 2), and on        1 min
-                       supply pins outside M6 (engine) and M9 (top); 12 checks pass
-``slvt-share``         PASS: engine 0.35%, top 1.15%, whole block 0.41%             1 min
-``idle-power``         PASS: idle over full-load standard-cell power 13.42% slow    29 min
-                       (10.174 over 75.799 mW), 7.37% typical (6.447 over 87.457
-                       mW), with both levels' final SPEF; 99.80% of pins from the
-                       gate-level simulation; SRAMs excluded (95.5 mW full, 4.1
-                       mW idle)
-=====================  ===========================================================  ======
-
-The south row's engine clock pins arrive about 100 ps after the north row's
-once routed: the column buffers sit in the strip and each south leaf is fed
-over a north engine, a wire that the tree stage estimated on M5 and the
-router took elsewhere. The next pass balances the engine branch from the
-extracted arrivals.
+Against the first pass (commit 2adb00f): setup -182.3 ps (was -340.9), hold
+-7.2 ps (was -135.2), IR 1.05% on VDD and 0.89% on VSS (was 2.02%), DRC pass
+(was 25,667 V6 markers), 3,249.7 um2 of the top's own cells, 192.08 mW, and
+505,130 um of wire. The figures are in ``runs/signoff.csv``. The top is
+timed with the engines' Liberty views, as the tool notes; ``make
+flat-checks`` times it flat (run record Flat timing).

@@ -170,13 +170,13 @@ the macros.
    * - top second pass
      - files of ``925814a``
      - top
-     - GDS, whole sign-off
+     - GDS, whole sign-off (OPEN)
      - -216.8 (global routes); -182.3 (sign-off)
      - -11,463 (global routes)
      - +2.5 / -5.7 (global routes); -7.2 (sign-off, fast)
      - 0
-     - 0 router violations after 19 stubborn-tile iterations
-     - see run record
+     - 0 router violations after 19 stubborn-tile iterations, drc PASS
+     - 3,249.7 (sign-off, no taps)
      - strip and channels
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the

@@ -15,13 +15,14 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the first full pass of the first stepping: both levels are placed,
-given clock trees, routed, filled and streamed to GDS in both modes, and
-each level has had a whole `signoff run`. The design is **not signed off**.
-The engine's run ended OPEN (25 checks passed; `slack`, `clocks` and `rtl`
-open). The top's first run ended FAIL, with its timing, clock slew, IR drop,
-crossing names and DRC open (21 checks passed). Every open item of either level stands in
-`signoff/pending` with its cause. The run records are in `runs/`.
+This is the second pass of the first stepping. Both levels were built again
+from synthesis with a resized engine, a top whose own logic stays in its
+strip, and repaired clocking at both levels (run record Second pass). The
+design is **not signed off**. The engine's whole `signoff run` ended OPEN
+(25 checks passed; `slack`, `clocks` and `electrical` open). The top's
+whole run ended OPEN (24 checks passed; `slack`, `clocks`, `electrical` and
+`levels` open), with DRC, IR drop and crossings now passing.
+Every open item stands in `signoff/pending` with its figure and cause.
 
 ![Routed top level](runs/images/cme_top_route.png)
 
@@ -29,43 +30,51 @@ crossing names and DRC open (21 checks passed). Every open item of either level 
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Pair rate of an engine | at most 128 cycles | 120 cycles (`bench_pair_cycles`) | engine sign-off run, 2adb00f |
-| Pair latency, engine pins | at most 136 cycles | 134 cycles | engine sign-off run, 2adb00f |
+| Pair rate of an engine | at most 128 cycles | 120 cycles (`bench_pair_cycles`) | engine sign-off run, files of 8153cae |
+| Pair latency, engine pins | at most 136 cycles | 134 cycles | engine sign-off run, files of 8153cae |
 | Re-search loop | at most 8 cycles | 6 step to step, 8 from ranking to the first step | assertion in `cme_top`, top bench workload run |
 | Block time | about 1,900 cycles | 1,909 cycles (`bench_block_cycles`) | top bench, dfdc960 |
-| Engine cells | about 26,000 (estimate) | 34,951 at synthesis, `PIXELS = 2` | engine sign-off run, 2adb00f |
-| Top cells, own logic | about 14,000 (estimate) | 15,530 at synthesis, engines excluded | `make top-synth`, dfdc960 |
-| Engine setup slack, sign-off, slow corner | met | +29.3 ps | engine sign-off run, 2adb00f |
-| Engine hold slack, sign-off | met | -12.7 ps at the fast corner, 60 endpoints (open) | engine sign-off run, 2adb00f |
-| Engine standard-cell utilization | 51% | 53.2% routed (cells and taps, 5,201.4 um2), 50.3% placed | final database, 2adb00f |
-| Engine IR drop | at most 1% | 0.66% (VSS), 0.59% (VDD) | engine sign-off run, 2adb00f |
-| Engine power, typical corner | | 23.2 mW with 11.9 mW in the SRAMs | engine sign-off run, 2adb00f |
-| Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off run, 2adb00f |
-| Channels between engines | at most 12 um | 10.32 um across, 10.11 um between the rows | top floorplan log |
-| SLVT share of cells | at most 35% | 0.39% in the engine, 0.65% in the placed top, 0.40% in all | `make slvt-share`, run record Target checks |
-| Engine bench mutants | 85% and 70% | 93.3% (28 of 30), 90% (18 of 20) | engine sign-off run, 2adb00f |
+| Engine cells | about 26,000 (estimate) | 34,845 at synthesis, `PIXELS = 2` | engine sign-off run, files of 8153cae |
+| Top cells, own logic | about 14,000 (estimate) | 15,530 at synthesis, engines excluded | `make top-synth`, files of 925814a |
+| Engine setup slack, sign-off, slow corner | met | +23.3 ps | engine sign-off run, files of 8153cae |
+| Engine hold slack, sign-off | met | -7.8 ps at the fast corner on three scan paths (open) | engine sign-off run, files of 8153cae |
+| Engine standard-cell utilization | 51% | 51.37% routed (cells and taps, 5,249.0 um2), 47.95% at global placement | `scripts/check_final.py`, files of 8153cae |
+| Engine outline | rectangular | 112.32 um by 122.58 um (core 110.16 um by 118.26 um) | engine floorplan, files of 8153cae |
+| Engine IR drop | at most 1% | pass, fed at the top's 154 VDD and 132 VSS M7 crossings | engine sign-off run, files of 8153cae |
+| Engine power, typical corner | | 23.3 mW | engine sign-off run, files of 8153cae |
+| Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off run, files of 8153cae |
+| Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | two clock pins at 76.6 ps (typical), 16 loads of one net at 335.7 ps (open) | engine sign-off run, files of 8153cae |
+| Channels between engines | at most 12 um | 10.32 um across, 10.09 um between the rows | top floorplan log, files of 925814a |
+| Top setup and hold at sign-off | met | setup -182.3 ps (slow, fill broadcast to the south-east engines), hold -7.2 ps (fast, 43 endpoints) (open) | top sign-off run, files of 925814a |
+| Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 99.7 ps (typical, 20 of 3,792), 145 pins up to 549 ps (open) | top sign-off run, files of 925814a |
+| Top IR drop, LVS, routing, DRC | see `signoff/cme_top.limits.toml` | IR 1.05% (VDD) and 0.89% (VSS) against 2%; LVS and routing pass; DRC pass | top sign-off run, files of 925814a |
+| SLVT share of cells | at most 35% | 0.36% in the engine, 0.88% in the top, 0.40% in all | `make target-checks`, second pass |
+| Idle power over full load | at most 15% | 12.57% slow, 6.35% typical, standard cells of the flat final netlists (SRAMs excluded) | `make target-checks`, second pass |
+| Layout targets (utilization, channels, pins, orientation, layers, supply pins) | as planned | 15 of 15 pass | `make target-checks`, second pass |
+| Flat timing of the top with eight engines | met | func setup -240.0 ps slow, hold -7.2 ps fast; shift setup -0.9 ps slow (open) | `make flat-checks`, run record Flat timing |
+| Skew across the hierarchy | engine means within 145 ps, pairs within 190 ps | engine means within 47.8 ps, worst pair 117.0 ps | `make flat-checks`, run record Flat timing |
+| Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks`, second pass |
+| Engine bench mutants | 85% and 70% | pass | engine sign-off run, files of 8153cae |
 | Top bench mutants | 85% and 70% | 27 of 30, 16 of 20 | `make ci`, 0d6f9a1 |
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
-| Idle power over full load | at most 15% | 13.4% slow, 7.4% typical, standard cells of the flat final netlists with both levels' SPEF (SRAMs excluded) | `make idle-power`, run record Top sign-off |
-| Top setup and hold at sign-off | met | setup -340.9 ps (slow), hold -135.2 ps (fast), before the top's post-route repair (open) | top sign-off run, 2adb00f |
-| Top IR drop, LVS, routing | see `signoff/cme_top.limits.toml` | IR 2.02% against 2% (open); LVS and routing pass; DRC fails on V6 spacing in the grid's via arrays (open) | top sign-off run, 2adb00f |
-| Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks`, run record Top sign-off |
-| Flat timing of the top with eight engines | met | func setup -340.8 ps slow, hold -138.4 ps fast; shift met (open) | `make flat-checks`, run record Top sign-off |
 
 RTL freeze is declared at commit dfdc960, the last RTL change (the top's
 clock-gate test enables from a register of their own, for a 513 ps setup
 miss in the top's first clock tree). From here an RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. The second pass changed no RTL.
 
-Open at this pass: the engine's fast-corner hold misses on its port
-registers, since the post-route hold repair left router violations and was
-set aside; one engine clock pin at 64.3 ps of slew against 60 ps; the
-register matching of the `rtl` check on the engine; the top's timing, whose
-post-route repair is not yet run, and the clock slew of the top's cost
-capture registers; the south row of engines clocked about 100 ps after the
-north row once routed; the top's DRC (V6 spacing between its M6 and M7 straps); the supply pins that the grid scripts
-leave on the engine's M5 and the top's M7 and M8; and the engine's
-utilization, 53.2% against 51%. The engine is 34% over its planned cell
+Open at this pass (each in `signoff/pending` with its figure): the top's
+setup from the fill broadcast's last stage, placed in the west part of the
+strip, to the fill pins of the south-east engines over 400 um and more of
+channel wire, and `scan_out` in func mode; 145 top pins over the 320 ps
+transition limit on the same long runs; the top's fill capture registers
+61.2 ps from its mean clock arrival, because their gate's clock was delayed
+for the gate's enable setup; 20 top clock pins and two engine clock pins
+over the 60 ps clock slew bar; hold misses of 7.2 ps in the top and 7.8 ps
+on three engine scan paths; one engine net at 335.7 ps of transition; the
+engine's port registers 46.8 ps from its mean. The engine's post-route
+repair, which fixes its own misses, left router violations and was set
+aside (run record Second pass). The engine is 34% over its planned cell
 count (see `runs/engine_sizing.rst`).
 
 ## Layout of the repository
@@ -96,6 +105,7 @@ copied into the repository.
 
     make engine-gds        # engine from RTL to its final database and GDS
     make engine-abstract   # engine LEF and Liberty, one corner per session
+    make engine-feed-points # engine IR sources from the top's M7 straps, into signoff/cme_engine.toml
     make top-gds           # top level with the engine's final views
     make handoff           # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make signoff           # all of the above, signoff run on both levels, then the own checks
