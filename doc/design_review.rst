@@ -64,11 +64,11 @@ check that has not run on this design yet is marked "not yet run".
    * - A 2 by 2 macro cluster, 53.4 um wide and 84 um tall, leaves 112 by 28 um north of it for about 3,000 um2 of pipeline. That is about 100% local density against a 51% average, while the bays beside the cluster stay empty.
      - medium
      - The macros stand in one row along the south edge as two facing pairs, one per reference, each with its aligner in its own 20 um channel. This leaves 112 by 70 um to the north.
-     - Engine placement run recorded in runs/ (placement density and layout picture). Global-route congestion is not yet run.
+     - Engine placement run recorded in runs/ (placement density and layout picture), and the engine's global-route congestion in ``runs/reports/cme_engine_congestion.txt`` (no overflow).
    * - The engine's IR run feeds every point of its M6 straps and the top's run stops at its vias onto them, so the drop along M6 between the top's M7 straps is counted at neither level. At 1.32 ohm/um for a 0.288 um strap and 26 uA per um over an SRAM, it is 0.27% at a 20 um strap pitch and about 1.1% at 40 um.
      - medium
      - The top's M7 straps cross each engine at 20 um or less for each net, and the engine's drop is computed fed at those crossing points.
-     - Engine sign-off ir check with ``power.sources`` at the top's M7 crossings, not yet run. The M7 pitch is set in the top's grid script.
+     - Engine sign-off ir check with ``power.sources`` at the top's M7 crossings (17.52 um for each net), written by ``make engine-feed-points`` from the top's strap report; passed in the engine's sign-off run of the second pass (run record Engine sign-off).
    * - The macro's Liberty view already gives about 3 mW at a clock every cycle (1.345 pJ on each edge), so adding 3 mW through ``power.macro_mw`` counts each SRAM at about 6 mW.
      - low
      - The limits leave ``power.macro_mw`` out. Only what a workload with a stopped macro clock leaves out of 3 mW is added.
