@@ -684,4 +684,6 @@ Test ports
      - Chain outputs, in the same order
 
 Both are 0 in functional operation. In scan shift both clocks run at 100 MHz
-and both are 1.
+and both are 1. The engines' chains (2 to 17) pass through the top only while
+``test_mode`` is 1. With ``test_mode`` at 0 their outputs read 0 and their
+inputs are ignored, so these pins are quiet in functional operation.

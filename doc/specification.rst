@@ -224,7 +224,7 @@ Units
    * - Unit
      - Work
    * - ``fill_intake``
-     - Fill port, beat count and framing, ``fill_ready``, and three pipeline stages of the broadcast along the top strip
+     - Fill port, beat count and framing, ``fill_ready``, and three pipeline stages of the broadcast along the top strip, the last held once for each engine column
    * - ``cand_intake``
      - Candidate port, header decode, window check of each candidate, and buffers for the current block and the next
    * - ``pair_gen``

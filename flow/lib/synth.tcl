@@ -33,6 +33,11 @@ yosys proc
 memory_collect
 memory_map
 
+# Keep every register whose RTL variable carries the keep attribute. The
+# top holds the fill broadcast's last stage once for each engine column,
+# and synthesis would otherwise merge the copies, which hold equal values.
+setattr -set keep 1 w:* a:keep %i %ci1 {t:$*dff*} %i
+
 # Elaborate and map to gates, with parallel-prefix carry chains for speed
 synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge

@@ -45,10 +45,15 @@ module cme_top (
     logic             res_valid_q;
     logic             ring_out_valid_q;
 
-    logic             bcast_valid;
-    logic [1:0]       bcast_kind;
-    logic [7:0]       bcast_addr;
-    logic [127:0]     bcast_data;
+    // The engines' chain ends, behind the test mode gates
+    logic [17:2]       engine_scan_in;
+    logic [17:2]       engine_scan_out;
+
+    // The fill broadcast, one copy for each engine column
+    logic [3:0]        bcast_valid;
+    logic [3:0][1:0]   bcast_kind;
+    logic [3:0][7:0]   bcast_addr;
+    logic [3:0][127:0] bcast_data;
     logic             block_active;
     logic             fill_done;
     logic             fill_error;
@@ -158,6 +163,13 @@ module cme_top (
 
     // Tie the top's own chains low until the flow stitches them
     assign scan_out[1:0] = 2'b00;
+
+    // Gate the engines' chains with test mode at both ends, so that their pins are quiet in
+    // functional operation and their wires, which run up to 250 um from the south edge to the
+    // north row, are timed only in the scan modes. Timed in the functional mode, the chain
+    // outputs missed the 300 ps pin budget by up to 111.6 ps (top sign-off, second pass).
+    assign engine_scan_in  = scan_in[17:2] & {16{test_mode}};
+    assign scan_out[17:2] = engine_scan_out & {16{test_mode}};
 
     fill_intake u_fill_intake (
         .clk          (clk),
@@ -362,10 +374,10 @@ module cme_top (
     cme_engine u_engine_0 (
         .clk         (clk),
         .rst_n       (engine_rst_n_q[0]),
-        .fill_valid  (bcast_valid),
-        .fill_kind   (bcast_kind),
-        .fill_addr   (bcast_addr),
-        .fill_data   (bcast_data),
+        .fill_valid  (bcast_valid[0]),
+        .fill_kind   (bcast_kind[0]),
+        .fill_addr   (bcast_addr[0]),
+        .fill_data   (bcast_data[0]),
         .pair_valid  (eng_pair_valid[0]),
         .pair_data   (eng_pair_data[0]),
         .pair_tag    (eng_pair_tag[0]),
@@ -377,17 +389,17 @@ module cme_top (
         .ctx_diffwtd (1'b0),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
-        .scan_in     (scan_in[3:2]),
-        .scan_out    (scan_out[3:2])
+        .scan_in     (engine_scan_in[3:2]),
+        .scan_out    (engine_scan_out[3:2])
     );
 
     cme_engine u_engine_1 (
         .clk         (clk),
         .rst_n       (engine_rst_n_q[1]),
-        .fill_valid  (bcast_valid),
-        .fill_kind   (bcast_kind),
-        .fill_addr   (bcast_addr),
-        .fill_data   (bcast_data),
+        .fill_valid  (bcast_valid[1]),
+        .fill_kind   (bcast_kind[1]),
+        .fill_addr   (bcast_addr[1]),
+        .fill_data   (bcast_data[1]),
         .pair_valid  (eng_pair_valid[1]),
         .pair_data   (eng_pair_data[1]),
         .pair_tag    (eng_pair_tag[1]),
@@ -399,17 +411,17 @@ module cme_top (
         .ctx_diffwtd (1'b0),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
-        .scan_in     (scan_in[5:4]),
-        .scan_out    (scan_out[5:4])
+        .scan_in     (engine_scan_in[5:4]),
+        .scan_out    (engine_scan_out[5:4])
     );
 
     cme_engine u_engine_2 (
         .clk         (clk),
         .rst_n       (engine_rst_n_q[2]),
-        .fill_valid  (bcast_valid),
-        .fill_kind   (bcast_kind),
-        .fill_addr   (bcast_addr),
-        .fill_data   (bcast_data),
+        .fill_valid  (bcast_valid[2]),
+        .fill_kind   (bcast_kind[2]),
+        .fill_addr   (bcast_addr[2]),
+        .fill_data   (bcast_data[2]),
         .pair_valid  (eng_pair_valid[2]),
         .pair_data   (eng_pair_data[2]),
         .pair_tag    (eng_pair_tag[2]),
@@ -421,17 +433,17 @@ module cme_top (
         .ctx_diffwtd (1'b0),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
-        .scan_in     (scan_in[7:6]),
-        .scan_out    (scan_out[7:6])
+        .scan_in     (engine_scan_in[7:6]),
+        .scan_out    (engine_scan_out[7:6])
     );
 
     cme_engine u_engine_3 (
         .clk         (clk),
         .rst_n       (engine_rst_n_q[3]),
-        .fill_valid  (bcast_valid),
-        .fill_kind   (bcast_kind),
-        .fill_addr   (bcast_addr),
-        .fill_data   (bcast_data),
+        .fill_valid  (bcast_valid[3]),
+        .fill_kind   (bcast_kind[3]),
+        .fill_addr   (bcast_addr[3]),
+        .fill_data   (bcast_data[3]),
         .pair_valid  (eng_pair_valid[3]),
         .pair_data   (eng_pair_data[3]),
         .pair_tag    (eng_pair_tag[3]),
@@ -443,17 +455,17 @@ module cme_top (
         .ctx_diffwtd (1'b0),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
-        .scan_in     (scan_in[9:8]),
-        .scan_out    (scan_out[9:8])
+        .scan_in     (engine_scan_in[9:8]),
+        .scan_out    (engine_scan_out[9:8])
     );
 
     cme_engine u_engine_4 (
         .clk         (clk),
         .rst_n       (engine_rst_n_q[4]),
-        .fill_valid  (bcast_valid),
-        .fill_kind   (bcast_kind),
-        .fill_addr   (bcast_addr),
-        .fill_data   (bcast_data),
+        .fill_valid  (bcast_valid[0]),
+        .fill_kind   (bcast_kind[0]),
+        .fill_addr   (bcast_addr[0]),
+        .fill_data   (bcast_data[0]),
         .pair_valid  (eng_pair_valid[4]),
         .pair_data   (eng_pair_data[4]),
         .pair_tag    (eng_pair_tag[4]),
@@ -465,17 +477,17 @@ module cme_top (
         .ctx_diffwtd (1'b0),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
-        .scan_in     (scan_in[11:10]),
-        .scan_out    (scan_out[11:10])
+        .scan_in     (engine_scan_in[11:10]),
+        .scan_out    (engine_scan_out[11:10])
     );
 
     cme_engine u_engine_5 (
         .clk         (clk),
         .rst_n       (engine_rst_n_q[5]),
-        .fill_valid  (bcast_valid),
-        .fill_kind   (bcast_kind),
-        .fill_addr   (bcast_addr),
-        .fill_data   (bcast_data),
+        .fill_valid  (bcast_valid[1]),
+        .fill_kind   (bcast_kind[1]),
+        .fill_addr   (bcast_addr[1]),
+        .fill_data   (bcast_data[1]),
         .pair_valid  (eng_pair_valid[5]),
         .pair_data   (eng_pair_data[5]),
         .pair_tag    (eng_pair_tag[5]),
@@ -487,17 +499,17 @@ module cme_top (
         .ctx_diffwtd (1'b0),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
-        .scan_in     (scan_in[13:12]),
-        .scan_out    (scan_out[13:12])
+        .scan_in     (engine_scan_in[13:12]),
+        .scan_out    (engine_scan_out[13:12])
     );
 
     cme_engine u_engine_6 (
         .clk         (clk),
         .rst_n       (engine_rst_n_q[6]),
-        .fill_valid  (bcast_valid),
-        .fill_kind   (bcast_kind),
-        .fill_addr   (bcast_addr),
-        .fill_data   (bcast_data),
+        .fill_valid  (bcast_valid[2]),
+        .fill_kind   (bcast_kind[2]),
+        .fill_addr   (bcast_addr[2]),
+        .fill_data   (bcast_data[2]),
         .pair_valid  (eng_pair_valid[6]),
         .pair_data   (eng_pair_data[6]),
         .pair_tag    (eng_pair_tag[6]),
@@ -509,17 +521,17 @@ module cme_top (
         .ctx_diffwtd (1'b0),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
-        .scan_in     (scan_in[15:14]),
-        .scan_out    (scan_out[15:14])
+        .scan_in     (engine_scan_in[15:14]),
+        .scan_out    (engine_scan_out[15:14])
     );
 
     cme_engine u_engine_7 (
         .clk         (clk),
         .rst_n       (engine_rst_n_q[7]),
-        .fill_valid  (bcast_valid),
-        .fill_kind   (bcast_kind),
-        .fill_addr   (bcast_addr),
-        .fill_data   (bcast_data),
+        .fill_valid  (bcast_valid[3]),
+        .fill_kind   (bcast_kind[3]),
+        .fill_addr   (bcast_addr[3]),
+        .fill_data   (bcast_data[3]),
         .pair_valid  (eng_pair_valid[7]),
         .pair_data   (eng_pair_data[7]),
         .pair_tag    (eng_pair_tag[7]),
@@ -531,8 +543,8 @@ module cme_top (
         .ctx_diffwtd (1'b0),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
-        .scan_in     (scan_in[17:16]),
-        .scan_out    (scan_out[17:16])
+        .scan_in     (engine_scan_in[17:16]),
+        .scan_out    (engine_scan_out[17:16])
     );
 
     // Hold the loop to 8 cycles from a cost at an engine pin to the next pair at an engine pin.

@@ -18,10 +18,11 @@ module fill_intake (
     output logic         fill_done,
     output logic         fill_error,
 
-    output logic         bcast_valid,
-    output logic [1:0]   bcast_kind,
-    output logic [7:0]   bcast_addr,
-    output logic [127:0] bcast_data
+    // One copy of the broadcast for each engine column, west to east
+    output logic [3:0]         bcast_valid,
+    output logic [3:0][1:0]    bcast_kind,
+    output logic [3:0][7:0]    bcast_addr,
+    output logic [3:0][127:0]  bcast_data
 );
 
     localparam logic [9:0] LAST_BEAT = 10'd515;
@@ -48,10 +49,22 @@ module fill_intake (
 
     logic         stage_1_valid_q;
     logic         stage_2_valid_q;
-    logic         stage_3_valid_q;
     logic [137:0] stage_1_beat_q;
     logic [137:0] stage_2_beat_q;
-    logic [137:0] stage_3_beat_q;
+
+    // The last stage is held once for each engine column, so that each copy can sit in the strip
+    // above its column and drive only that column's two engines. With one register for all eight,
+    // the south-east engines' fill pins were reached over 400 um of channel wire and missed setup
+    // by 182.3 ps (top sign-off, second pass). The keep attribute stops synthesis from merging the
+    // copies, which hold equal values.
+    (* keep *) logic         stage_3_valid_0_q;
+    (* keep *) logic         stage_3_valid_1_q;
+    (* keep *) logic         stage_3_valid_2_q;
+    (* keep *) logic         stage_3_valid_3_q;
+    (* keep *) logic [137:0] stage_3_beat_0_q;
+    (* keep *) logic [137:0] stage_3_beat_1_q;
+    (* keep *) logic [137:0] stage_3_beat_2_q;
+    (* keep *) logic [137:0] stage_3_beat_3_q;
 
     // Count the beats that have left the capture register, so that the port reaches only the
     // handshake flops. The beat on offer is the last one when 515 beats are counted or in capture.
@@ -60,7 +73,7 @@ module fill_intake (
     assign last_beat     = capture_valid_q ? (count_q == LAST_BEAT - 10'd1) : capture_final;
 
     // Gate the unit and its beat stages
-    assign unit_busy = capture_valid_q | stage_1_valid_q | stage_2_valid_q | stage_3_valid_q | context_send | block_end | (~ready_q & ~active_q);
+    assign unit_busy = capture_valid_q | stage_1_valid_q | stage_2_valid_q | stage_3_valid_0_q | context_send | block_end | (~ready_q & ~active_q);
 
     clock_gate u_gate_control (
         .clk         (clk),
@@ -69,9 +82,14 @@ module fill_intake (
         .gated_clk   (control_clk)
     );
 
+    // The capture register is enabled by ready alone. It is read only in the cycle after a beat
+    // is accepted, so a beat that is on offer but not accepted may pass through it unread. With
+    // the port's valid in the enable, the gate's enable missed setup and its clock had to be
+    // delayed, which put the capture registers 61.2 ps from the mean clock arrival against the
+    // port skew limit (top sign-off, second pass).
     clock_gate u_gate_capture (
         .clk         (clk),
-        .enable      (accept),
+        .enable      (ready_q),
         .test_enable (gate_test),
         .gated_clk   (capture_clk)
     );
@@ -108,7 +126,10 @@ module fill_intake (
             capture_valid_q <= 1'b0;
             stage_1_valid_q <= 1'b0;
             stage_2_valid_q <= 1'b0;
-            stage_3_valid_q <= 1'b0;
+            stage_3_valid_0_q <= 1'b0;
+            stage_3_valid_1_q <= 1'b0;
+            stage_3_valid_2_q <= 1'b0;
+            stage_3_valid_3_q <= 1'b0;
         end else begin
             ready_q         <= (ready_q & ~(fill_valid & last_beat)) | (~active_q & all_idle);
             active_q        <= ~block_end & (active_q | capture_valid_q);
@@ -117,7 +138,10 @@ module fill_intake (
             capture_valid_q <= accept;
             stage_1_valid_q <= capture_valid_q | context_send;
             stage_2_valid_q <= stage_1_valid_q;
-            stage_3_valid_q <= stage_2_valid_q;
+            stage_3_valid_0_q <= stage_2_valid_q;
+            stage_3_valid_1_q <= stage_2_valid_q;
+            stage_3_valid_2_q <= stage_2_valid_q;
+            stage_3_valid_3_q <= stage_2_valid_q;
             if (capture_valid_q) begin
                 count_q <= capture_final ? 10'd0 : count_q + 10'd1;
             end
@@ -145,7 +169,10 @@ module fill_intake (
     end
 
     always_ff @(posedge stage_3_clk) begin
-        stage_3_beat_q <= stage_2_beat_q;
+        stage_3_beat_0_q <= stage_2_beat_q;
+        stage_3_beat_1_q <= stage_2_beat_q;
+        stage_3_beat_2_q <= stage_2_beat_q;
+        stage_3_beat_3_q <= stage_2_beat_q;
     end
 
     assign fill_ready   = ready_q;
@@ -153,9 +180,9 @@ module fill_intake (
     assign fill_done    = done_q;
     assign fill_error   = error_q;
 
-    assign bcast_valid = stage_3_valid_q;
-    assign bcast_kind  = stage_3_beat_q[137:136];
-    assign bcast_addr  = stage_3_beat_q[135:128];
-    assign bcast_data  = stage_3_beat_q[127:0];
+    assign bcast_valid = {stage_3_valid_3_q, stage_3_valid_2_q, stage_3_valid_1_q, stage_3_valid_0_q};
+    assign bcast_kind  = {stage_3_beat_3_q[137:136], stage_3_beat_2_q[137:136], stage_3_beat_1_q[137:136], stage_3_beat_0_q[137:136]};
+    assign bcast_addr  = {stage_3_beat_3_q[135:128], stage_3_beat_2_q[135:128], stage_3_beat_1_q[135:128], stage_3_beat_0_q[135:128]};
+    assign bcast_data  = {stage_3_beat_3_q[127:0], stage_3_beat_2_q[127:0], stage_3_beat_1_q[127:0], stage_3_beat_0_q[127:0]};
 
 endmodule

@@ -350,6 +350,7 @@ module cme_top_tb;
     bit     exp_cand_error = 1'b0;
     longint last_progress = 0;
     real    core_release_time = 0.0;
+    bit     core_released = 1'b0;
     int     ready_rise_worst = 0;
 
     // Fill sender
@@ -618,6 +619,12 @@ module cme_top_tb;
             if (res_valid !== 1'b0)
                 fail("res_valid is not 0 while rst_n is low");
         end
+    end
+
+    // Engine chain outputs in functional operation
+    always @(posedge clk) begin : scan_out_check
+        if (core_released && test_mode === 1'b0 && scan_out[17:2] !== 16'h0000)
+            fail($sformatf("scan_out[17:2] is %h while test_mode is 0, expected 0000", scan_out[17:2]));
     end
 
     // Transfer watchdog
@@ -1071,6 +1078,7 @@ module cme_top_tb;
         core_release_now = 1'b0;
         hold_valid_in_reset = 1'b0;
         core_release_time = $realtime;
+        core_released = 1'b1;
         last_progress = cycle;
         if (watch_ready)
             fork
