@@ -98,6 +98,51 @@ dict for {name net} $bank_nets {
   puts [format "Bank %s clocked from %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# Give each bank a clock buffer of its own beside its clock pin, fed from
+# the net above the leaf it was hung on. A bank on a register leaf loads the
+# leaf with about 25 um of wire, and the leaf's far registers then slewed
+# 76.6 ps at the typical corner against the 60 ps clock pin limit (engine
+# sign-off of the second pass).
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set dbu [$block getDbUnitsPerMicron]
+dict for {name net} $bank_nets {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  set leaf_net [$pin getNet]
+  set leaf_driver [net_driver $leaf_net]
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    utl::error FLW 100 "bank $name is not clocked from a buffer"
+  }
+  set parent_net [[$leaf_driver findITerm A] getNet]
+  set pin_box [$pin getBBox]
+  set macro_box [$inst getBBox]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - 3 * $dbu}]
+  } else {
+    set x [expr {[$macro_box xMax] + $dbu}]
+  }
+  set buffer_name bank_clock_[string map {. _ / _} $name]
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  set bank_net [odb::dbNet_create $block ${buffer_name}_net]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $bank_net
+  $pin disconnect
+  $pin connect $bank_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Bank %s clocked by %s from %s" $name $buffer_name [$parent_net getName]]
+}
+
 # Legalize the tree's buffers
 detailed_placement
 connect_supplies

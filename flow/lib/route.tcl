@@ -20,6 +20,19 @@ global_route -congestion_iterations 30 -congestion_report_file $report_dir/11_ro
 estimate_parasitics -global_routing
 report_stage_timing 11_route.global
 
+# Repair slew on the global routes with a 10% margin for the step to
+# sign-off's extraction, where 16 loads of one engine net read up to
+# 335.7 ps against the 320 ps limit in the second pass, then legalize and
+# route the changed nets again
+global_route -start_incremental
+repair_design -slew_margin 10
+detailed_placement
+connect_supplies
+global_route -end_incremental -congestion_report_file $report_dir/11_route.incremental.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage_timing 11_route.repaired
+
 # Route in detail, within the layers set above
 detailed_route -output_drc $report_dir/11_route.drc.rpt -verbose 1
 connect_supplies
