@@ -107,6 +107,53 @@ proc buffer_wire {name from to input_net span} {
   return $net
 }
 
+# Split each leaf whose registers spread wider than a cluster. The builder
+# stops a gated branch's H-tree at 15 sinks a leaf whatever their spread, and
+# one leaf of the dispatcher spanned 100 um of the strip and slewed 99.7 ps at
+# the typical corner against the 60 ps clock pin limit (top sign-off, second
+# pass). Each part gets a buffer at its center, so the parts stay balanced.
+set split_span [expr {45 * $dbu}]
+set splits 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [list {*}[pin_center $iterm] $iterm]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 4} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $split_span} {
+    continue
+  }
+  set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set count [expr {min([llength $loads] / 2, int(ceil(double($width + $height) / $split_span)))}]
+  set parts {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend parts [lrange $loads [expr {$index * [llength $loads] / $count}] [expr {($index + 1) * [llength $loads] / $count - 1}]]
+  }
+  foreach part $parts {
+    set x [expr {round(double([::tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]]) / [llength $part])}]
+    set y [expr {round(double([::tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]]) / [llength $part])}]
+    delay_loads leaf_split_$splits [lmap load $part {lindex $load 2}] [list $x $y]
+    incr splits
+  }
+  puts [format "Split leaf %s of %d registers over %.1f by %.1f um" [$net getName] [llength $loads] \
+    [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
+}
+puts "Added $splits leaf buffers"
+
 # Buffer the wire from the port to each root of the register trees that
 # lies far from it, since the builder leaves that wire bare
 set port_box [[$block findBTerm clk] getBBox]

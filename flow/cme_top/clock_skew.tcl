@@ -21,6 +21,20 @@ proc gated_registers {net} {
   return $registers
 }
 
+# Look the registers up one name at a time. Given the whole list, get_cells
+# matched only the names without escaped brackets (5 of 69 behind one gate),
+# so the skew repairs below saw few of the paths they were meant to weigh.
+proc register_cells {names} {
+  set cells {}
+  foreach name $names {
+    lappend cells {*}[get_cells -quiet $name]
+  }
+  if {[llength $cells] != [llength $names]} {
+    utl::error FLW 90 "found [llength $cells] of [llength $names] registers by name"
+  }
+  return $cells
+}
+
 # Delay the clock of each gate whose enable still misses setup, by as many
 # buffers as the registers behind it can give up. An input's budget counts
 # from the registers' mean clock arrival while a gate is clocked one subtree
@@ -34,7 +48,7 @@ proc delay_late_enables {} {
       continue
     }
     set inst [sta::sta_to_db_inst $gate]
-    set registers [get_cells -quiet [gated_registers [[$inst findITerm GCLK] getNet]]]
+    set registers [register_cells [gated_registers [[$inst findITerm GCLK] getNet]]]
     if {![llength $registers]} {
       continue
     }
@@ -71,7 +85,7 @@ proc advance_late_launches {} {
   global block buffer_delay
   foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
     set inst [sta::sta_to_db_inst $gate]
-    set registers [get_cells -quiet [gated_registers [[$inst findITerm GCLK] getNet]]]
+    set registers [register_cells [gated_registers [[$inst findITerm GCLK] getNet]]]
     if {![llength $registers]} {
       continue
     }

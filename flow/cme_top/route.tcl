@@ -50,6 +50,24 @@ global_route -end_incremental -congestion_report_file $report_dir/11_route.skew.
 estimate_parasitics -global_routing
 report_stage_timing 11_route.skewed
 
+# Repair hold on the global routes in both modes. The repairs above move
+# launch clocks earlier, and on a trial top of the third pass the fast
+# corner then read -22.8 ps of hold on the global routes. The margin is the
+# block's own 6 ps here, since the placed repair already took the larger one
+# and a trial with the larger one here added twice the buffers.
+repair_timing -hold -hold_margin 6 -max_buffer_percent 60
+read_constraints $shift_sdc
+set_propagated_clock [all_clocks]
+suppress_message STA 1521
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 6 -max_buffer_percent 60
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+legalize_and_reroute
+check_placement -verbose
+report_stage_timing 11_route.hold
+
 # Route in detail, within the layers set above
 detailed_route -output_drc $report_dir/11_route.drc.rpt -verbose 1
 connect_supplies

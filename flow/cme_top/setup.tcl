@@ -35,7 +35,9 @@ set strap_pitch_limit 20.0
 set place_north_of_macros 1
 set place_density 0.40
 set clock_buffer BUFx12_ASAP7_75t_L
-set hold_margin 6
+# The routed top of the second pass missed hold by up to 7.2 ps at the fast
+# corner (43 paths in the strip) after repair with a margin of 6 ps
+set hold_margin 14
 
 # Chain 0 on the core clock and chain 1 on the ring clock. The engines'
 # chains pass straight through to their own pins.
