@@ -218,7 +218,9 @@ Chains stay within one clock domain. The synchronizers are not scanned.
      - 18 each
      - Chain inputs and outputs, south edge
 
-Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
+Hold ``scan_en`` and ``test_mode`` at 0 in functional operation. Chains 2
+to 17 reach the engines only while ``test_mode`` is 1, so their outputs read
+0 in functional operation, and their pins are timed in the scan modes only.
 
 Layout figures
 --------------

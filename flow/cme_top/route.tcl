@@ -54,7 +54,12 @@ report_stage_timing 11_route.skewed
 # launch clocks earlier, and on a trial top of the third pass the fast
 # corner then read -22.8 ps of hold on the global routes. The margin is the
 # block's own 6 ps here, since the placed repair already took the larger one
-# and a trial with the larger one here added twice the buffers.
+# and a trial with the larger one here added twice the buffers. The
+# parasitics are estimated from placement once before those of the global
+# routes, since repair_timing otherwise stops with EST-0104 after the step
+# above has taken buffers out of the database.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 6 -max_buffer_percent 60
 read_constraints $shift_sdc
 set_propagated_clock [all_clocks]
