@@ -68,7 +68,7 @@ check that has not run on this design yet is marked "not yet run".
    * - The engine's IR run feeds every point of its M6 straps and the top's run stops at its vias onto them, so the drop along M6 between the top's M7 straps is counted at neither level. At 1.32 ohm/um for a 0.288 um strap and 26 uA per um over an SRAM, it is 0.27% at a 20 um strap pitch and about 1.1% at 40 um.
      - medium
      - The top's M7 straps cross each engine at 20 um or less for each net, and the engine's drop is computed fed at those crossing points.
-     - Engine sign-off ir check with ``power.sources`` at the top's M7 crossings (17.52 um for each net), written by ``make engine-feed-points`` from the top's strap report; passed in the engine's sign-off run of the second pass (run record Engine sign-off).
+     - Engine sign-off ir check with ``power.sources`` at the top's M7 crossings (17.52 um for each net), written by ``make engine-feed-points`` from the top's strap report; passed in the engine's sign-off runs of the second and third passes (run record Engine sign-off).
    * - The macro's Liberty view already gives about 3 mW at a clock every cycle (1.345 pJ on each edge), so adding 3 mW through ``power.macro_mw`` counts each SRAM at about 6 mW.
      - low
      - The limits leave ``power.macro_mw`` out. Only what a workload with a stopped macro clock leaves out of 3 mW is added.

@@ -1,0 +1,201 @@
+Third pass
+==========
+
+The second pass left the engine with three open sign-off groups and the top
+with four (run record Second pass). This pass changed the flow at both
+levels and the top's RTL, built the engine again from its clock tree and the
+top again from synthesis, and ran the whole sign-off on both. Figures come
+from the flow's own logs in ``build/<level>/logs`` and from ``signoff run``
+where named.
+
+Engine
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Miss in the second pass
+     - Cause
+     - Fix
+   * - Port skew 46.8 ps against 45.45 at the port registers
+     - the tree builder balances the ungated port branch against the gated
+       branches on estimated wires; the port registers were 23.0 ps after
+       the mean clock arrival placed, 22.8 ps on the global routes and
+       46.8 ps at sign-off
+     - ``10_eco`` cuts the branch's delay chain before repair, aiming at
+       25 ps once routed with the 23.8 ps shift seen in the second pass:
+       one of 13 delay buffers taken out (1706672)
+   * - Clock pin slew 76.6 ps at the typical corner (two registers)
+     - each bank hung on a register leaf and loaded it with about 25 um of
+       wire
+     - each bank gets a clock buffer of its own beside its clock pin, fed
+       from the net above its leaf (1706672)
+   * - Transition 335.7 ps against 320 on 16 loads of one net
+     - the flow's extraction took every via as a short, and no slew repair
+       ran after the tree or on the global routes
+     - via resistances in extraction; ``repair_design -slew_margin 10``
+       after the tree and on the global routes (2 nets repaired) (1706672)
+   * - Hold -7.8 ps on three scan paths into ``reset_q_reg/SI``
+     - ``reset_q_reg`` is a port register, clocked 47 ps late by the port
+       branch
+     - the port branch fix above
+
+The engine was built again from ``9_cts`` with the files of 1706672 (the
+netlist is the same as the second pass's, byte for byte; ``make
+engine-final engine-abstract engine-gds``, eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - Hold WNS, slow / fast (ps)
+     - Cell area (um2)
+     - Utilization
+   * - ``9_cts``
+     - +45.0
+     - -69.6 / -55.1
+     - 5,115.3
+     - 50.1%
+   * - ``10_eco``
+     - +44.3
+     - +24.0 / +6.0
+     - 5,249.0
+     - 51.4%
+   * - ``11_route``, global routes
+     - +1.1
+     - +27.5 / +5.2
+     - 5,249.6
+     - 51.4%
+
+``10_eco`` inserted 1,124 hold buffers in the functional mode, 712 in the
+port pass and one in the shift mode. Detailed routing ended with no
+violations after 63 minutes. In the slow view, the setup time of
+``fill_valid`` moved from -112.9 ps to -148.8 ps (36 ps more room for the
+top), and those of ``pair_valid`` and ``rst_n`` by 5 and 12 ps the other
+way.
+
+The whole ``signoff run signoff/cme_engine.toml --record`` on this engine:
+
+The verdict is OPEN with 27 checks passed, and only ``slack`` open (run
+record Engine sign-off holds the tool's lines)::
+
+    OPEN  slack        34 of 36 items passed, 799 s
+            fail hold/func/FF: -0.005524 ns (at least 0), pmv[18]_reg/QN to pair_data_q[11]_reg/SI; 2 of 10676 endpoints miss, by 0.008745 ns in all [open: see signoff/pending]
+    SIGNOFF OPEN cme_engine (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks and electrical groups now pass and their pending rows are gone.
+Hold misses by 5.5 ps on two scan paths into ``pair_data_q[11]_reg/SI``, in
+both modes: the flow repairs hold with a 6 ps margin on placement
+parasitics, and the routed chain wire came out shorter. The next engine
+build should take a larger hold margin; it was not rebuilt again in this
+pass, since the top was being routed against these views.
+
+Top
+---
+
+The top's RTL changed for three misses of the second pass's sign-off, each
+named in the commit message of 55e0528:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Miss in the second pass
+     - Cause
+     - Change
+   * - Setup -182.3 ps from ``bcast_data[88]_reg`` to ``u_engine_7/fill_data[88]``
+     - one register drove the fill broadcast to all eight engines, and
+       the placer put it at x = 61 um, over 400 um of channel wire from the
+       south-east engines
+     - ``fill_intake`` holds the last stage once for each engine column
+       (4 x 139 registers, kept apart in synthesis by the keep attribute)
+   * - Port skew 61.2 ps at the fill capture registers
+     - the capture gate's enable came from the ``fill_valid`` port, missed
+       setup, and the flow delayed the gate's clock by two buffers
+     - the capture gate is enabled by the ready register alone; the capture
+       register is read only in the cycle after a beat is accepted
+   * - ``scan_out`` in func mode -111.6 ps (engine chains of the north row)
+     - the engines' chain pins are on the south edge, up to 250 um from
+       the north row, and were timed against the 300 ps pin budget in the
+       functional mode
+     - the engines' chains pass the top only while ``test_mode`` is 1, at
+       both ends; the top bench checks that their outputs read 0 otherwise
+
+The top bench passed every run on the changed RTL, with 100% of lines and
+99.3% of branches covered and mutants at 90% and 80% (27 of 30 and 16 of
+20). The flow changed as well:
+
+- Clock leaves whose registers spread over more than 45 um (width plus
+  height) are split into buffered parts at the tree stage; 99 leaf buffers
+  were added. One leaf of the dispatcher had spanned 100 um and slewed
+  99.7 ps at the typical corner.
+- The skew repairs looked the gated registers up as one list, which
+  matched only the names without escaped brackets (5 of 69 behind one
+  gate), so the late launches were never found on the global routes. They
+  now look up one name at a time (6d8b036). On the global routes of this
+  top the step took back 11 gate delay buffers before five gates and
+  moved setup from -79.0 ps to -20.4 ps.
+- Hold is repaired on the global routes in both modes with a 6 ps margin,
+  after the launch clocks are moved; the placed repair takes 14 ps (was
+  6). repair_timing stopped with EST-0104 once buffers had been taken out of
+  the database; estimating the parasitics from placement once before those
+  of the global routes cleared it (b01f6fd). Taking the buffers out with
+  ``remove_buffers`` instead crashed in the global router.
+
+Trials on the second pass's engine views, up to global routing, showed the
+fill paths to ``u_engine_7`` at +217.6 ps there (were the worst paths), and
+the engine chains' ``scan_in`` paths in func mode at -219.7 ps, which the
+gate at the inputs then took out of the functional mode.
+
+The top was built from synthesis with the engine views above (``make
+top-final top-gds``, eight threads, files of b01f6fd):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - Hold WNS, slow / fast (ps)
+     - Cell area (um2)
+   * - ``1_synth``
+     - 
+     - 
+     - 16,234 cells
+   * - ``8_place``
+     - +43.2
+     - +12.3 / -46.2
+     - 3,110.9
+   * - ``9_cts``
+     - -89.1
+     - -91.9 / -65.0
+     - 3,354.6
+   * - ``10_eco``
+     - +0.5
+     - +28.0 / +13.7
+     - 3,747.1
+   * - ``11_route``, global routes
+     - -87.2
+     - -6.6 / -18.5
+     - 
+   * - after slew repair
+     - -79.0
+     - -6.6 / -18.5
+     - 
+   * - after the launch clocks moved
+     - -20.4
+     - -6.6 / -18.5
+     - 
+   * - after hold repair
+     - -20.4
+     - +23.9 / +5.9
+     - 3,967.0
+
+Global routing ended with no overflow (M2 20.2%, M4 26.7%, M7 3.6%). The
+worst setup paths left on the global routes end at ``u_rank.stage_1_key_q``
+(-20.4 ps). ``10_eco`` delayed the clock of ``u_result_out.u_gate_data``
+by three buffers for its enable, which comes from the ``res_ready`` port.
+
+The top's detailed routing was still running when this record was last
+written; its result and the top's sign-off are not in this record yet.

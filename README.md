@@ -15,13 +15,17 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the second pass of the first stepping. Both levels were built again
-from synthesis with a resized engine, a top whose own logic stays in its
-strip, and repaired clocking at both levels (run record Second pass). The
-design is **not signed off**. The engine's whole `signoff run` ended OPEN
-(25 checks passed; `slack`, `clocks` and `electrical` open). The top's
-whole run ended OPEN (24 checks passed; `slack`, `clocks`, `electrical` and
-`levels` open), with DRC, IR drop and crossings now passing.
+This is the third pass of the first stepping (run record Third pass). The
+design is **not signed off**. The engine was built again from its clock tree
+with its bank clocks, port register branch and slew repaired; its whole
+`signoff run` ended OPEN with 27 checks passed and only `slack` open (hold
+-5.5 ps on two scan paths). The top's RTL changed for three misses of the
+second pass (the fill broadcast's last stage held once for each engine
+column, the fill capture gate enabled from a register, and the engines'
+chains gated by `test_mode`), and the top is being built again against the
+new engine views. Until its sign-off is recorded, the top's figures below
+are those of the second pass, whose whole run ended OPEN (24 checks
+passed; `slack`, `clocks`, `electrical` and `levels` open).
 Every open item stands in `signoff/pending` with its figure and cause.
 
 ![Routed top level](runs/images/cme_top_route.png)
@@ -30,20 +34,20 @@ Every open item stands in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Pair rate of an engine | at most 128 cycles | 120 cycles (`bench_pair_cycles`) | engine sign-off run, files of 8153cae |
-| Pair latency, engine pins | at most 136 cycles | 134 cycles | engine sign-off run, files of 8153cae |
+| Pair rate of an engine | at most 128 cycles | 120 cycles (`bench_pair_cycles`) | engine sign-off run, files of 1706672 |
+| Pair latency, engine pins | at most 136 cycles | 134 cycles | engine sign-off run, files of 1706672 |
 | Re-search loop | at most 8 cycles | 6 step to step, 8 from ranking to the first step | assertion in `cme_top`, top bench workload run |
 | Block time | about 1,900 cycles | 1,909 cycles (`bench_block_cycles`) | top bench, dfdc960 |
-| Engine cells | about 26,000 (estimate) | 34,845 at synthesis, `PIXELS = 2` | engine sign-off run, files of 8153cae |
-| Top cells, own logic | about 14,000 (estimate) | 15,530 at synthesis, engines excluded | `make top-synth`, files of 925814a |
-| Engine setup slack, sign-off, slow corner | met | +23.3 ps | engine sign-off run, files of 8153cae |
-| Engine hold slack, sign-off | met | -7.8 ps at the fast corner on three scan paths (open) | engine sign-off run, files of 8153cae |
+| Engine cells | about 26,000 (estimate) | 34,845 at synthesis, `PIXELS = 2` | engine sign-off run, files of 1706672 |
+| Top cells, own logic | about 14,000 (estimate) | 16,234 at synthesis, engines excluded | `make top-synth`, files of b01f6fd |
+| Engine setup slack, sign-off, slow corner | met | +23.7 ps | engine sign-off run, files of 1706672 |
+| Engine hold slack, sign-off | met | -5.5 ps at the fast corner on two scan paths (open) | engine sign-off run, files of 1706672 |
 | Engine standard-cell utilization | 51% | 51.37% routed (cells and taps, 5,249.0 um2), 47.95% at global placement | `scripts/check_final.py`, files of 8153cae |
 | Engine outline | rectangular | 112.32 um by 122.58 um (core 110.16 um by 118.26 um) | engine floorplan, files of 8153cae |
-| Engine IR drop | at most 1% | pass, fed at the top's 154 VDD and 132 VSS M7 crossings | engine sign-off run, files of 8153cae |
-| Engine power, typical corner | | 23.3 mW | engine sign-off run, files of 8153cae |
-| Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off run, files of 8153cae |
-| Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | two clock pins at 76.6 ps (typical), 16 loads of one net at 335.7 ps (open) | engine sign-off run, files of 8153cae |
+| Engine IR drop | at most 1% | pass, fed at the top's 154 VDD and 132 VSS M7 crossings | engine sign-off run, files of 1706672 |
+| Engine power, typical corner | | 23.3 mW | engine sign-off run, files of 1706672 |
+| Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off run, files of 1706672 |
+| Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | pass | engine sign-off run, files of 1706672 |
 | Channels between engines | at most 12 um | 10.32 um across, 10.09 um between the rows | top floorplan log, files of 925814a |
 | Top setup and hold at sign-off | met | setup -182.3 ps (slow, fill broadcast to the south-east engines), hold -7.2 ps (fast, 43 endpoints) (open) | top sign-off run, files of 925814a |
 | Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 99.7 ps (typical, 20 of 3,792), 145 pins up to 549 ps (open) | top sign-off run, files of 925814a |
@@ -54,28 +58,20 @@ Every open item stands in `signoff/pending` with its figure and cause.
 | Flat timing of the top with eight engines | met | func setup -240.0 ps slow, hold -7.2 ps fast; shift setup -0.9 ps slow (open) | `make flat-checks`, run record Flat timing |
 | Skew across the hierarchy | engine means within 145 ps, pairs within 190 ps | engine means within 47.8 ps, worst pair 117.0 ps | `make flat-checks`, run record Flat timing |
 | Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks`, second pass |
-| Engine bench mutants | 85% and 70% | pass | engine sign-off run, files of 8153cae |
+| Engine bench mutants | 85% and 70% | pass | engine sign-off run, files of 1706672 |
 | Top bench mutants | 85% and 70% | 27 of 30, 16 of 20 | `make ci`, 0d6f9a1 |
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
 
 RTL freeze is declared at commit dfdc960, the last RTL change (the top's
 clock-gate test enables from a register of their own, for a 513 ps setup
 miss in the top's first clock tree). From here an RTL change needs a reason
-from a report, a review or a failing test. The second pass changed no RTL.
+from a report, a review or a failing test. The third pass changed the top's RTL at 55e0528 for three misses of the
+second pass's top sign-off (run record Third pass).
 
-Open at this pass (each in `signoff/pending` with its figure): the top's
-setup from the fill broadcast's last stage, placed in the west part of the
-strip, to the fill pins of the south-east engines over 400 um and more of
-channel wire, and `scan_out` in func mode; 145 top pins over the 320 ps
-transition limit on the same long runs; the top's fill capture registers
-61.2 ps from its mean clock arrival, because their gate's clock was delayed
-for the gate's enable setup; 20 top clock pins and two engine clock pins
-over the 60 ps clock slew bar; hold misses of 7.2 ps in the top and 7.8 ps
-on three engine scan paths; one engine net at 335.7 ps of transition; the
-engine's port registers 46.8 ps from its mean. The engine's post-route
-repair, which fixes its own misses, left router violations and was set
-aside (run record Second pass). The engine is 34% over its planned cell
-count (see `runs/engine_sizing.rst`).
+Open at this pass (each in `signoff/pending` with its figure): the engine's
+hold on two scan paths (-5.5 ps), and the top's items of the second pass
+until the top's third-pass sign-off is recorded. The engine is 34% over its
+planned cell count (see `runs/engine_sizing.rst`).
 
 ## Layout of the repository
 
