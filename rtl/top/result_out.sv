@@ -36,9 +36,12 @@ module result_out (
         .gated_clk   (control_clk)
     );
 
+    // Keep res_ready out of the gate's enable and hold the beat by a select instead. Through
+    // the enable, the port missed the gate's setup by 22.3 ps (top sign-off, second pass), and
+    // delaying the gate's clock for it moves the result port registers off the mean arrival.
     clock_gate u_gate_data (
         .clk         (clk),
-        .enable      (record_write | (advance & ~last_q)),
+        .enable      (record_write | (valid_q & ~last_q)),
         .test_enable (gate_test),
         .gated_clk   (data_clk)
     );
@@ -68,7 +71,7 @@ module result_out (
     always_ff @(posedge data_clk) begin
         if (record_write) begin
             data_q <= record_first;
-        end else begin
+        end else if (res_ready) begin
             data_q <= second_q;
         end
     end
