@@ -30,7 +30,9 @@ set supply_pin_layer M6
 
 set place_density 0.62
 set clock_buffer BUFx12_ASAP7_75t_L
-set hold_margin 6
+# The routed engine of the third pass missed hold by 5.5 ps at the fast
+# corner on two scan paths after repair with a margin of 6 ps
+set hold_margin 14
 
 # The mean clock arrival that the port budgets count from fell by about
 # 22 ps from the placed estimate to the routed engine, so the port input

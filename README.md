@@ -66,8 +66,8 @@ RTL freeze is declared at commit dfdc960, the last RTL change (the top's
 clock-gate test enables from a register of their own, for a 513 ps setup
 miss in the top's first clock tree). From here an RTL change needs a reason
 from a report, a review or a failing test. The third pass changed the top's RTL at 55e0528 for three misses of the
-second pass's top sign-off, and the result data gate's enable at the commit
-after it for a fourth (run record Third pass).
+second pass's top sign-off, and the result data gate's enable at c7bd991 for a
+fourth (run record Third pass).
 
 Open at this pass (each in `signoff/pending` with its figure): the engine's
 hold on two scan paths (-5.5 ps), and the top's items of the second pass
