@@ -178,6 +178,39 @@ the macros.
      - 0 router violations after 19 stubborn-tile iterations, drc PASS
      - 3,249.7 (sign-off, no taps)
      - strip and channels
+   * - engine third pass
+     - files of ``1706672``
+     - engine
+     - GDS, whole sign-off (OPEN)
+     - +1.1 (global routes); +23.7 (sign-off)
+     - 0
+     - +27.5 / +5.2 (global routes); -5.5 (sign-off, fast)
+     - 0
+     - 0 router violations, drc PASS
+     - 5,249.6 (cells and taps); 5,198.4 (sign-off)
+     - 51.4%
+   * - top trials of the third pass
+     - working tree between ``bef52e8`` and ``b01f6fd``
+     - top
+     - global route (scratch folders, second-pass engine views)
+     - -219.7 to -63.0 (global routes)
+     - -6,224 to -660
+     - +8.3 to -42.6 / -22.8 to -59.9; +5.9 after hold repair
+     - 0
+     - not run
+     - 4,009.3 (trial with hold repair)
+     - strip
+   * - top third pass
+     - files of ``b01f6fd``
+     - top
+     - detailed route, not finished in the session
+     - -20.4 (global routes, after hold repair)
+     - -633.9
+     - +23.9 / +5.9 (global routes)
+     - 0
+     - 3 router violations after 10 iterations, still routing
+     - 3,967.0
+     - strip and channels
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the

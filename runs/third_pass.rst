@@ -197,5 +197,44 @@ worst setup paths left on the global routes end at ``u_rank.stage_1_key_q``
 (-20.4 ps). ``10_eco`` delayed the clock of ``u_result_out.u_gate_data``
 by three buffers for its enable, which comes from the ``res_ready`` port.
 
-The top's detailed routing was still running when this record was last
-written; its result and the top's sign-off are not in this record yet.
+Detailed routing started at 16:51 with 13,967 violations after its first
+iteration (33 minutes) and came down to 2,755, 2,226, 276, 52, 38, 35 and
+35. The first stubborn-tile iteration took 50 minutes at up to 32 GB and left
+3 violations, and the next guide-tile iteration left 3 as well. The router
+was in its eleventh iteration (stubborn tiles again) when this record was
+written, 90 minutes before the end of the working session, which leaves no
+time for the final stage and a sign-off run (about an hour on this top). So
+this top has no final database, GDS or sign-off run yet; its last sign-off
+is still the second pass's (run record Top sign-off), and the top's rows in
+``signoff/pending`` keep that run's figures.
+
+Not run in this pass, for the same reason: the top's sign-off, the flat
+timing and skew across the hierarchy, the layout, SLVT and idle power target
+checks, and the scan shift and four-state simulations on the final
+netlists. Their last results are the second pass's (run records Flat
+timing across the hierarchy, Target checks on the final layouts, and Scan
+shift and reset simulations).
+
+Changes made after this top was started, for its next build:
+
+- The result data gate of ``result_out`` no longer takes ``res_ready`` in
+  its enable; the beat is held by a select (c7bd991). The second pass's
+  sign-off read the enable 22.3 ps short of the gate's setup, and this
+  top's ``10_eco`` delayed that gate's clock by three buffers for it,
+  which moves the result port registers off the mean clock arrival. The
+  top bench, coverage (100% of lines) and mutants (pass) ran on the change.
+  The mutants check listed one new survivor, ``~last_q`` stuck at 1 in
+  that enable, which only clocks the data register on the last beat with
+  the value it already holds.
+- The engine repairs hold with a 14 ps margin (f638a92).
+
+Open after this pass:
+
+- Engine hold -5.5 ps on two scan paths (fix above, needs an engine
+  build and then a top build against its views).
+- The top's sign-off of the third-pass RTL and flow. On the global routes
+  the fill paths to the far engines now pass; the worst setup paths end at
+  ``u_rank.stage_1_key_q`` (-20.4 ps there).
+- The top's detailed routing of this floorplan took over three hours in
+  this pass (two hours in the second), most of it in stubborn-tile
+  iterations with few violations.
