@@ -208,7 +208,7 @@ the macros.
      - -633.9
      - +23.9 / +5.9 (global routes)
      - 0
-     - 3 router violations after 10 iterations, still routing
+     - 1 router violation from the 21st iteration on, still routing
      - 3,967.0
      - strip and channels
 

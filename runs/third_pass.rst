@@ -200,10 +200,12 @@ by three buffers for its enable, which comes from the ``res_ready`` port.
 Detailed routing started at 16:51 with 13,967 violations after its first
 iteration (33 minutes) and came down to 2,755, 2,226, 276, 52, 38, 35 and
 35. The first stubborn-tile iteration took 50 minutes at up to 32 GB and left
-3 violations, and the next guide-tile iteration left 3 as well. The router
-was in its eleventh iteration (stubborn tiles again) when this record was
-written, 90 minutes before the end of the working session, which leaves no
-time for the final stage and a sign-off run (about an hour on this top). So
+3 violations, and the next guide-tile iteration left 3 as well. Later
+stubborn-tile iterations took one to three minutes each and came down to 2
+and then, from the 21st iteration, 1 violation. The router was past its 27th
+iteration at 20:24, about an hour before the end of the working session,
+which leaves no time for the final stage and a sign-off run (about an hour
+on this top). So
 this top has no final database, GDS or sign-off run yet; its last sign-off
 is still the second pass's (run record Top sign-off), and the top's rows in
 ``signoff/pending`` keep that run's figures.
