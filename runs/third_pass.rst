@@ -202,13 +202,31 @@ iteration (33 minutes) and came down to 2,755, 2,226, 276, 52, 38, 35 and
 35. The first stubborn-tile iteration took 50 minutes at up to 32 GB and left
 3 violations, and the next guide-tile iteration left 3 as well. Later
 stubborn-tile iterations took one to three minutes each and came down to 2
-and then, from the 21st iteration, 1 violation. The router was past its 27th
-iteration at 20:24, about an hour before the end of the working session,
-which leaves no time for the final stage and a sign-off run (about an hour
-on this top). So
-this top has no final database, GDS or sign-off run yet; its last sign-off
-is still the second pass's (run record Top sign-off), and the top's rows in
-``signoff/pending`` keep that run's figures.
+and then, from the 21st iteration, 1 violation. Detailed routing reached 0
+violations at its 32nd iteration (about 3 h 40 min in all), and the final
+stage, extraction and GDS followed. There was no time left for a whole
+sign-off run. A partial run, ``signoff run signoff/cme_top.toml -j 8 --only
+slack,clocks,electrical`` (PARTIAL by definition, so no sign-off), gave on
+this top::
+
+    OPEN  electrical   7 of 13 items passed, 283 s
+            fail slew/func/SS: 343 pins over; worst wire7729/A 0.4964 ns (at most 0.32), u_engine_5/fill_data[56] 0.4905 ns (at most 0.32)
+    OPEN  slack        34 of 39 items passed, 284 s
+            fail output_setup/func/SS: -0.024045 ns (at least 0), rst_n to res_valid; 1 of 79 endpoints miss, by 0.02405 ns in all
+            fail setup/func/SS: -0.057025 ns (at least 0), u_cand_intake.rst_n_reg/QN to u_engine_7/rst_n; 147 of 10194 endpoints miss, by 2.696 ns in all
+            fail hold/func/FF: -0.009134 ns (at least 0), u_result_out.second_q[63]_reg/QN to res_data[63]_reg/D; 18 of 10187 endpoints miss, by 0.05895 ns in all
+    OPEN  clocks       11 of 16 items passed, 466 s
+            fail port_skew/func/SS/clk: 0.064567 ns (at most 0.04545), res_data[18]_reg/CLK at 0.7489, mean 0.6844; 64 of 265 port registers over
+            fail slew/func/TT: 114.94 ps (at most 60), cost_tag[22]_reg/CLK; 18 of 4209 pins over
+
+Against the second pass's sign-off: setup -57.0 ps (was -182.3 ps), hold
+-9.1 ps (was -7.2 ps), port skew 64.6 ps now at the result data registers
+(was 61.2 ps at the fill capture registers; the cause is the delayed result
+gate, fixed in c7bd991 below), clock pin slew 114.9 ps on 18 pins (was
+99.7 ps on 20), 343 pins over the transition limit (was 145). The shift
+mode gives the same misses. This is not a sign-off record; the whole run,
+the flat timing and the other own checks on this top are still to be run,
+and the top's rows in ``signoff/pending`` keep the second pass's figures.
 
 Not run in this pass, for the same reason: the top's sign-off, the flat
 timing and skew across the hierarchy, the layout, SLVT and idle power target
