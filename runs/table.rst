@@ -203,12 +203,12 @@ the macros.
    * - top third pass
      - files of ``b01f6fd``
      - top
-     - detailed route, not finished in the session
+     - GDS, partial sign-off of slack, clocks and electrical
      - -20.4 (global routes, after hold repair)
      - -633.9
      - +23.9 / +5.9 (global routes)
      - 0
-     - 1 router violation from the 21st iteration on, still routing
+     - 0 router violations after 32 iterations; sign-off setup -57.0, hold -9.1 (partial run)
      - 3,967.0
      - strip and channels
 

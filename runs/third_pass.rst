@@ -228,8 +228,9 @@ mode gives the same misses. This is not a sign-off record; the whole run,
 the flat timing and the other own checks on this top are still to be run,
 and the top's rows in ``signoff/pending`` keep the second pass's figures.
 
-Not run in this pass, for the same reason: the top's sign-off, the flat
-timing and skew across the hierarchy, the layout, SLVT and idle power target
+Not run or not read in this pass, for lack of time: the top's whole
+sign-off, the flat timing and skew across the hierarchy (run once at the
+end, which reported FAIL; its figures were not read), the layout, SLVT and idle power target
 checks, and the scan shift and four-state simulations on the final
 netlists. Their last results are the second pass's (run records Flat
 timing across the hierarchy, Target checks on the final layouts, and Scan
