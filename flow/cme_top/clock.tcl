@@ -112,6 +112,10 @@ proc buffer_wire {name from to input_net span} {
 # one leaf of the dispatcher spanned 100 um of the strip and slewed 99.7 ps at
 # the typical corner against the 60 ps clock pin limit (top sign-off, second
 # pass). Each part gets a buffer at its center, so the parts stay balanced.
+# The span counts the leaf's own buffer too: in the third pass a leaf of
+# engine 4's cost capture had its 16 registers within 34 um but its buffer
+# 37 um east of them, and slewed 114.9 ps at cost_tag[22]_reg/CLK at the
+# typical corner (top sign-off of clocks, 18 pins over the limit).
 set split_span [expr {45 * $dbu}]
 set splits 0
 foreach net [$block getNets] {
@@ -130,8 +134,9 @@ foreach net [$block getNets] {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 4} {
     continue
   }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
+  set driver_point [pin_center [$driver findITerm Y]]
+  set xs [concat [lmap load $loads {lindex $load 0}] [lindex $driver_point 0]]
+  set ys [concat [lmap load $loads {lindex $load 1}] [lindex $driver_point 1]]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {$width + $height <= $split_span} {

@@ -35,6 +35,19 @@ proc register_cells {names} {
   return $cells
 }
 
+# Whether any of the registers launches to an output or captures from an
+# input. Their clocks stay where the tree put them, since sign-off holds
+# port registers to the mean clock arrival within its port skew limit: in
+# the third pass the result data gate got three delay buffers for its
+# enable, and its 64 registers read 64.6 ps of port skew against 45.45.
+proc port_registers {registers} {
+  set inputs [all_inputs -no_clocks]
+  if {[llength [find_timing_paths -from $inputs -to $registers -path_delay min_max]]} {
+    return 1
+  }
+  return [expr {[llength [find_timing_paths -from $registers -to [all_outputs] -path_delay min_max]]} > 0]
+}
+
 # Delay the clock of each gate whose enable still misses setup, by as many
 # buffers as the registers behind it can give up. An input's budget counts
 # from the registers' mean clock arrival while a gate is clocked one subtree
@@ -50,6 +63,10 @@ proc delay_late_enables {} {
     set inst [sta::sta_to_db_inst $gate]
     set registers [register_cells [gated_registers [[$inst findITerm GCLK] getNet]]]
     if {![llength $registers]} {
+      continue
+    }
+    if {[port_registers $registers]} {
+      puts [format "Gate %s: enable slack %.1f ps, left as it is for its port registers" [$inst getName] $slack]
       continue
     }
     set paths [find_timing_paths -from $registers -path_delay max]
@@ -91,6 +108,11 @@ proc advance_late_launches {} {
     }
     set paths [find_timing_paths -from $registers -path_delay max]
     if {![llength $paths] || [get_property [lindex $paths 0] slack] >= 0} {
+      continue
+    }
+    if {[port_registers $registers]} {
+      puts [format "Gate %s: launch slack %.1f ps, left as it is for its port registers" \
+        [$inst getName] [get_property [lindex $paths 0] slack]]
       continue
     }
     set out_slack [get_property [lindex $paths 0] slack]

@@ -31,8 +31,14 @@ estimate_parasitics -placement
 
 # Repair slew and capacitance first, since the trees' buffers moved cells
 # away from the nets that placement had buffered. The margin covers the
-# detours of routed wires to the south row of engines.
-repair_design -slew_margin 10
+# detours of routed wires to the south row of engines. The wire length
+# limit puts repeaters along the runs through the channels: the routed top
+# of the third pass read 343 pins over the transition limit at the slow
+# corner, nearly all engine pins of the south row and the buffers before
+# them, on nets of about 250 um that the repair had driven from one end
+# (scan_en's branch to the south row, for one, 248 um to wire7729 at 496 ps).
+set max_wire_length 100
+repair_design -slew_margin 10 -max_wire_length $max_wire_length
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 
@@ -40,6 +46,14 @@ source $::env(FLOW_DIR)/cme_top/clock_skew.tcl
 delay_late_enables
 advance_late_launches
 connect_supplies
+# Read the constraints again, so that the port budgets count from the
+# register now nearest the mean clock arrival, as sign-off reads them. The
+# register chosen before can sit behind a gate whose clock just moved: in the
+# third pass it ended 51 ps earlier at the fast corner, and the repairs
+# then put up to 14 hold buffers on each fill input that sign-off read 100 ps
+# clear of hold and 37.9 ps short of setup.
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 

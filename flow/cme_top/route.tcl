@@ -34,8 +34,8 @@ proc legalize_and_reroute {} {
 
 # Timing is repaired after detailed routing from the extracted parasitics,
 # since repair_timing on global-route parasitics made no progress in 14
-# minutes on a trial top.
-repair_design -slew_margin 10
+# minutes on a trial top. The wire length limit is the placed repair's.
+repair_design -slew_margin 10 -max_wire_length 100
 legalize_and_reroute
 check_placement -verbose
 report_stage_timing 11_route.repaired
@@ -47,6 +47,10 @@ global_route -start_incremental
 advance_late_launches
 connect_supplies
 global_route -end_incremental -congestion_report_file $report_dir/11_route.skew.rpt
+# Count the port budgets from the register now nearest the mean clock
+# arrival, as after the placed skew repairs
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage_timing 11_route.skewed
 
