@@ -35,7 +35,7 @@ module cme_top (
     logic             core_rst_n;
     logic             ring_reset_n;
     logic             core_gate_test;
-    logic             unit_rst_n;
+    (* keep *) logic  unit_rst_n;    // kept apart from the engines' equal reset registers
     logic             gate_reset_q;
     logic             ring_gate_test;
     logic [7:0]       engine_rst_n_q;
@@ -150,9 +150,18 @@ module cme_top (
     assign core_gate_test = scan_en | gate_reset_q;
     assign ring_gate_test = scan_en | ~ring_reset_n;
 
-    // Register the engine resets once after the synchronizer
-    always_ff @(posedge clk) begin
-        engine_rst_n_q <= {8{core_rst_n}};
+    // Register each engine's reset once after the synchronizer, in a register
+    // of its own that placement can put beside that engine. A single vector
+    // register was reduced to one bit by synthesis and then merged with
+    // unit_rst_n, so one register drove all eight engines and the units, and
+    // its net crossed the die: setup -57.0 ps at u_engine_7/rst_n in the
+    // third pass's top sign-off of slack.
+    for (genvar e = 0; e < 8; e++) begin : g_engine_reset
+        (* keep *) logic engine_rst_n_e_q;
+        always_ff @(posedge clk) begin
+            engine_rst_n_e_q <= core_rst_n;
+        end
+        assign engine_rst_n_q[e] = engine_rst_n_e_q;
     end
 
     // Close every handshake as soon as the raw reset falls
