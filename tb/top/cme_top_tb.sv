@@ -16,7 +16,6 @@ module cme_top_tb;
     localparam int CORE_RESET_CYCLES = 8;
     localparam int RING_RESET_CYCLES = 4;
     localparam int READY_RISE_CLK = 16;
-    localparam int READY_RISE_RING = 12;
     localparam int CONFIG_SETTLE_RING = 10;
     localparam int RESET_CONFIG_RING = 20;
     localparam int RING_IGNORED_EDGES = 2;
@@ -27,6 +26,11 @@ module cme_top_tb;
     // Inputs change this long after their clock edge, so that no input moves at an edge
     localparam real CORE_DRIVE_DELAY = 0.1;
     localparam real RING_DRIVE_DELAY = 1.0;
+
+    // A NO_PAIR record waits for every engine's ready, which rises only after the block's context beat, and
+    // that beat follows the last fill beat. Counting the three broadcast stages, the engine's input and ready
+    // registers, the top's capture of the ready and the result register, the record cannot be valid sooner.
+    localparam int NO_PAIR_WAIT_CYCLES = 7;
 
     // Bench margins
     localparam int CONTEXT_MARGIN = 200;
@@ -520,6 +524,18 @@ module cme_top_tb;
         return text;
     endfunction
 
+    function automatic void check_no_pair_wait(int entry);
+        longint wait_cycles;
+        if (!lib_result[2 * sched_block[entry]][8])
+            return;
+        wait_cycles = res_seen_cycle[entry] - fill_done_cycle[entry];
+        if (wait_cycles < NO_PAIR_WAIT_CYCLES)
+            fail($sformatf("entry %0d NO_PAIR record valid %0d cycles after its last fill beat, before the engines can have taken its context (at least %0d)",
+                           entry, wait_cycles, NO_PAIR_WAIT_CYCLES));
+        else
+            $display("%s: entry %0d NO_PAIR record valid %0d cycles after its last fill beat", now_text(), entry, wait_cycles);
+    endfunction
+
     function automatic bit result_expected_now();
         return res_entry < sched_count && fill_done[res_entry] && cand_header_done[res_entry];
     endfunction
@@ -596,6 +612,7 @@ module cme_top_tb;
                 end else if (!res_seen[res_entry]) begin
                     res_seen[res_entry] = 1'b1;
                     res_seen_cycle[res_entry] = cycle;
+                    check_no_pair_wait(res_entry);
                 end
             end
             if (res_was_waiting && (!res_valid || {res_last, res_data} != res_waiting_word))
@@ -1039,7 +1056,7 @@ module cme_top_tb;
         start = cycle;
         fill_up = 1'b0;
         cand_up = 1'b0;
-        limit = READY_RISE_CLK + $rtoi(READY_RISE_RING * RING_PERIOD / period_ns) + 1;
+        limit = READY_RISE_CLK;
         while (!(fill_up && cand_up)) begin
             @(negedge clk);
             if (!rst_n)
@@ -1571,6 +1588,18 @@ module cme_top_tb;
         while (!(fill_done[e] && cand_done[e]))
             @(negedge clk);
         wait_clk(300 + $urandom_range(500, 0));
+        core_phase();
+        core_reset(1'b1);
+        wait_done(e);
+
+        // A block of 16 pairs gives every engine two pairs back to back, and they are held until the first
+        // costs return more than 120 cycles later. After the reset no engine may finish them.
+        $display("%s: rst_n while every engine holds two initial pairs", now_text());
+        e = add_entry(cfg + 4);
+        allow_all();
+        while (!(fill_done[e] && cand_done[e]))
+            @(negedge clk);
+        wait_clk(40 + $urandom_range(60, 0));
         core_phase();
         core_reset(1'b1);
         wait_done(e);
