@@ -43,8 +43,9 @@ Scan shift
 ----------
 
 The script first traces each chain in the netlist. It starts at the
-``scan_in`` pin and follows the net through buffers and inverters to exactly
-one scan input (SI) of an SDFH flop, then on from that flop's QN, until it
+``scan_in`` pin and follows the net through buffers and inverters, and
+through any AND, NAND, OR or NOR gate whose other inputs ``test_mode`` at 1
+holds constant, to exactly one scan input (SI) of an SDFH flop, then on from that flop's QN, until it
 reaches the matching ``scan_out`` pin. At the top a chain that meets an
 engine's ``scan_in`` pin continues with that engine's own traced chain and
 resumes at the engine's ``scan_out`` pin. The trace fails on a net with more
@@ -56,7 +57,11 @@ every flop (SDFH has only QN) and one for every inverter.
 The top's chains are assigned by the interface specification, section Test
 ports. Chain 0 is the top's core clock chain, chain 1 its ring clock chain,
 and chain 2 + 2e + c is chain c of ``u_engine_e``, which the top passes
-through buffers to its own pins.
+through buffers and an AND gate with ``test_mode`` at each end to its own
+pins. Before that gate was traced, the script stopped at it on the third
+pass's top (all 16 engine chains ended at their first gate).
+A copy of that netlist with one gate's ``test_mode`` input tied to 0 makes
+the trace fail on that chain, as it should.
 
 The harness (``tb/gate/``) then holds the shift mode as the shift SDC does,
 with ``scan_en`` and ``test_mode`` at 1, both resets released (1, which

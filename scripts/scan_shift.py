@@ -20,6 +20,10 @@ REPEATER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 
+# Gates that pass a chain while their other inputs are held by test_mode
+TEST_GATE = re.compile(r"^(AND|NAND|OR|NOR)[2-4]x")
+TEST_PORT = "test_mode"
+
 # Engine chain c of the top's copy e comes in on scan_in[2 + 2e + c]
 ENGINES = 8
 LEVELS = {
@@ -77,6 +81,49 @@ class Connectivity:
         for left, right in module.assigns:
             self.drivers.setdefault(left, []).append(("assign", right))
             self.loads.setdefault(right, []).append(("assign", left))
+        self.held = self.test_mode_nets()
+
+    def test_mode_nets(self):
+        """Nets held at a constant by test_mode = 1 through repeaters and inverters"""
+        held = {}
+        if self.module.ports.get(TEST_PORT) != "input":
+            return held
+        queue = [(TEST_PORT, 1)]
+        while queue:
+            net, value = queue.pop()
+            if net in held:
+                continue
+            held[net] = value
+            for load, pin in self.loads.get(net, []):
+                if load == "assign":
+                    queue.append((pin, value))
+                elif load != "port" and (REPEATER.match(load.cell) or INVERTER.match(load.cell)):
+                    output = next(iter(p for p in load.connections if p in self.outputs.get(load.cell, ())), None)
+                    if output is not None:
+                        step = 1 if INVERTER.match(load.cell) else 0
+                        queue.append((self.output_net(load, output), value ^ step))
+        return held
+
+    def gate_parity(self, instance, pin):
+        """Parity of a test gate from its input pin to its output, or None if it blocks the chain"""
+        others = []
+        for other, nets in instance.connections.items():
+            if other == pin or other in self.outputs[instance.cell]:
+                continue
+            if len(nets) != 1 or nets[0] not in self.held:
+                return None
+            others.append(self.held[nets[0]])
+        kind = TEST_GATE.match(instance.cell).group(1)
+        results = []
+        for value in (0, 1):
+            inputs = others + [value]
+            result = all(inputs) if kind in ("AND", "NAND") else any(inputs)
+            results.append(int(result) ^ (1 if kind in ("NAND", "NOR") else 0))
+        if results == [0, 1]:
+            return 0
+        if results == [1, 0]:
+            return 1
+        return None
 
     def single_driver(self, net):
         drivers = self.drivers.get(net, [])
@@ -122,6 +169,13 @@ class Connectivity:
                     if output is None:
                         continue
                     step = 1 if INVERTER.match(load.cell) else 0
+                    queue.append((self.output_net(load, output), parity ^ step, repeaters + 1))
+                    continue
+                if TEST_GATE.match(load.cell):
+                    step = self.gate_parity(load, pin)
+                    output = next(iter(p for p in load.connections if p in self.outputs[load.cell]), None)
+                    if step is None or output is None:
+                        continue
                     queue.append((self.output_net(load, output), parity ^ step, repeaters + 1))
         return found
 
