@@ -35,17 +35,78 @@ proc register_cells {names} {
   return $cells
 }
 
-# Whether any of the registers launches to an output or captures from an
-# input. Their clocks stay where the tree put them, since sign-off holds
-# port registers to the mean clock arrival within its port skew limit: in
-# the third pass the result data gate got three delay buffers for its
-# enable, and its 64 registers read 64.6 ps of port skew against 45.45.
-proc port_registers {registers} {
-  set inputs [all_inputs -no_clocks]
-  if {[llength [find_timing_paths -from $inputs -to $registers -path_delay min_max]]} {
-    return 1
+# Move a gate's clock only as far as its port registers allow. Sign-off
+# holds every register that launches to an output or captures from an input
+# within 45.45 ps of the mean clock arrival, so a move may keep them within
+# 40 ps of it or bring them nearer. In the third pass the result data gate
+# got three delay buffers for its enable, and its 64 registers read 64.6 ps
+# of port skew.
+set port_skew_limit 40.0
+
+proc port_register_names {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni {scan_en test_mode rst_n ring_rst_n}} {
+      lappend inputs $port
+    }
   }
-  return [expr {[llength [find_timing_paths -from $registers -to [all_outputs] -path_delay min_max]]} > 0]
+  set names {}
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $path startpoint]
+  }
+  foreach pin $pins {
+    if {[catch {get_cells -of_objects $pin} cells] || ![llength $cells]} {
+      continue
+    }
+    dict set names [get_full_name $cells] 1
+  }
+  return $names
+}
+set port_names [port_register_names]
+
+# Core clock arrival of a register at the slow corner in ps, or nothing
+proc register_arrival {cell} {
+  set pin [get_pins [get_full_name $cell]/CLK]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} {
+    return {}
+  }
+  return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+# Largest step of count buffers, towards count, that the port registers allow
+proc allowed_steps {registers count step_ps} {
+  global port_skew_limit port_names
+  set mean [mean_clock_arrival clk slow]
+  set offsets {}
+  foreach cell $registers {
+    if {![dict exists $port_names [get_full_name $cell]]} {
+      continue
+    }
+    set arrival [register_arrival $cell]
+    if {$arrival ne {}} {
+      lappend offsets [expr {$arrival - $mean}]
+    }
+  }
+  while {$count > 0} {
+    set shift [expr {$count * $step_ps}]
+    set fits 1
+    foreach offset $offsets {
+      set moved [expr {abs($offset + $shift)}]
+      if {$moved > $port_skew_limit && $moved > abs($offset)} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      break
+    }
+    incr count -1
+  }
+  return $count
 }
 
 # Delay the clock of each gate whose enable still misses setup, by as many
@@ -65,13 +126,17 @@ proc delay_late_enables {} {
     if {![llength $registers]} {
       continue
     }
-    if {[port_registers $registers]} {
-      puts [format "Gate %s: enable slack %.1f ps, left as it is for its port registers" [$inst getName] $slack]
-      continue
-    }
     set paths [find_timing_paths -from $registers -path_delay max]
     set spare [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1000.0}]
-    set count [expr {int(ceil((5.0 - $slack) / $buffer_delay))}]
+    set wanted [expr {int(ceil((5.0 - $slack) / $buffer_delay))}]
+    set count [allowed_steps $registers $wanted $buffer_delay]
+    if {$count < $wanted} {
+      puts [format "Gate %s: enable slack %.1f ps, %d of %d delay buffers allowed by its port registers" \
+        [$inst getName] $slack $count $wanted]
+    }
+    if {$count == 0} {
+      continue
+    }
     if {$spare - $count * $buffer_delay < 20.0} {
       puts [format "Gate %s: enable slack %.1f ps, but its registers have only %.1f ps to give" [$inst getName] $slack $spare]
       continue
@@ -110,11 +175,6 @@ proc advance_late_launches {} {
     if {![llength $paths] || [get_property [lindex $paths 0] slack] >= 0} {
       continue
     }
-    if {[port_registers $registers]} {
-      puts [format "Gate %s: launch slack %.1f ps, left as it is for its port registers" \
-        [$inst getName] [get_property [lindex $paths 0] slack]]
-      continue
-    }
     set out_slack [get_property [lindex $paths 0] slack]
     set paths [find_timing_paths -to $registers -path_delay max]
     set in_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1000.0}]
@@ -136,6 +196,12 @@ proc advance_late_launches {} {
     set count [expr {min([llength $chain], int(ceil((5.0 - $out_slack) / $buffer_delay)))}]
     while {$count > 0 && $in_slack - $count * $buffer_delay < 20.0} {
       incr count -1
+    }
+    set limited [allowed_steps $registers $count [expr {-$buffer_delay}]]
+    if {$limited < $count} {
+      puts [format "Gate %s: %d of %d delay buffers to take back allowed by its port registers" \
+        [$inst getName] $limited $count]
+      set count $limited
     }
     foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
       set input_net [[$buffer findITerm A] getNet]
