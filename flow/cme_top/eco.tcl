@@ -40,7 +40,13 @@ estimate_parasitics -placement
 set max_wire_length 100
 repair_design -slew_margin 10 -max_wire_length $max_wire_length
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+
+# Repair setup with a margin for the global routes, which read the top's
+# paths up to 67 ps worse than placement did (a trial of the fourth pass:
+# +0.3 ps here, -67.0 ps on the global routes, at u_rank.stage_1_key_q
+# behind weak drivers of the cost capture registers)
+set setup_margin 40
+repair_timing -setup -setup_margin $setup_margin
 
 source $::env(FLOW_DIR)/cme_top/clock_skew.tcl
 delay_late_enables
@@ -55,7 +61,7 @@ connect_supplies
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 connect_supplies
@@ -79,7 +85,7 @@ check_placement -verbose
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 connect_supplies
 estimate_parasitics -placement
