@@ -55,3 +55,35 @@ design.
    * - top
      - 109: an engine's group counter bit stuck at 0 while idle
      - As engine survivor 107.
+
+Fourth pass
+-----------
+
+The top's RTL change at 7e21d56 (a reset register for each engine) changed
+the draw. ``signoff run signoff/cme_top.toml --only
+lock,design,bench,coverage,mutants`` then caught 25 of 30 mutants of the
+'all' draw (83.3%, FAIL) and 16 of 20 of the control draw. The new
+survivors were ``g_engine_reset[5].engine_rst_n_e_q`` stuck at 1 (engine 5
+never reset) and, as before, 105 (``no_pair_q`` inverted). The bench got
+three checks at 346c3d4, each seen to fail on a copy of the RTL with the
+mutation and to pass on the RTL:
+
+- ``fill_ready`` and ``cand_ready`` must rise within the specified 16 ``clk``
+  cycles of the release of ``rst_n`` (the bench had allowed 16 ``clk`` plus
+  12 ``ring_clk`` cycles); with engine 5 never reset, the readies wait for
+  it.
+- A core reset while every engine holds two initial pairs, followed by a
+  new block whose result is checked; with the mutation the readies fail and
+  the run then stalls.
+- A NO_PAIR record may not be valid sooner than 7 cycles after its block's
+  last fill beat (three broadcast stages, the engine's input and ready
+  registers, the top's capture and the result register); the RTL takes 11,
+  and survivor 105 took 4.
+
+The next run caught 26 of 30 (86.7%) and 16 of 20 (80%), and passed. Of the
+remaining survivors, the result data gate's ``~last_q`` stuck at 1 only
+reloads ``second_q`` into the register that already holds it, and 9 is the
+root-gate survivor 8 of the table above; 20, 22 and 102 are the crossing
+survivors above, applied by hand to a copy and run through all 11 bench
+runs without a difference at the ports.
+

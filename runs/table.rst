@@ -203,13 +203,24 @@ the macros.
    * - top third pass
      - files of ``b01f6fd``
      - top
-     - GDS, partial sign-off of slack, clocks and electrical
-     - -20.4 (global routes, after hold repair)
-     - -633.9
-     - +23.9 / +5.9 (global routes)
+     - GDS, whole sign-off (OPEN)
+     - -20.4 (global routes, after hold repair); -57.0 (sign-off)
+     - -633.9 (global routes)
+     - +23.9 / +5.9 (global routes); -9.1 (sign-off, fast)
      - 0
-     - 0 router violations after 32 iterations; sign-off setup -57.0, hold -9.1 (partial run)
-     - 3,967.0
+     - 0 router violations after 32 iterations, drc PASS
+     - 3,967.0; 3,649.7 (sign-off, no taps)
+     - strip and channels
+   * - top trial of the fourth pass
+     - ``a2f4459``, with the slack read of ``441e197``
+     - top
+     - global route, from the third pass's placed top (third-pass engine views)
+     - -67.0 (global routes); -73.2 after hold repair
+     - -1,605.6
+     - +16.4 / +5.4 (global routes, after hold repair)
+     - 0
+     - not run
+     - 4,335.7
      - strip and channels
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the

@@ -204,37 +204,103 @@ iteration (33 minutes) and came down to 2,755, 2,226, 276, 52, 38, 35 and
 stubborn-tile iterations took one to three minutes each and came down to 2
 and then, from the 21st iteration, 1 violation. Detailed routing reached 0
 violations at its 32nd iteration (about 3 h 40 min in all), and the final
-stage, extraction and GDS followed. There was no time left for a whole
-sign-off run. A partial run, ``signoff run signoff/cme_top.toml -j 8 --only
-slack,clocks,electrical`` (PARTIAL by definition, so no sign-off), gave on
-this top::
+stage, extraction and GDS followed.
 
-    OPEN  electrical   7 of 13 items passed, 283 s
+The whole sign-off ran next, in a checkout of b01f6fd so that the RTL, bench
+and configuration it read are those this top was built from (``signoff run
+signoff/cme_top.toml --record -j 10``, 58 minutes, run record Top sign-off).
+It ended OPEN with 24 checks passed, and ``slack``, ``clocks``,
+``electrical`` and ``levels`` open::
+
+    OPEN  electrical   7 of 13 items passed, 590 s
             fail slew/func/SS: 343 pins over; worst wire7729/A 0.4964 ns (at most 0.32), u_engine_5/fill_data[56] 0.4905 ns (at most 0.32)
-    OPEN  slack        34 of 39 items passed, 284 s
+    OPEN  slack        34 of 39 items passed, 594 s
             fail output_setup/func/SS: -0.024045 ns (at least 0), rst_n to res_valid; 1 of 79 endpoints miss, by 0.02405 ns in all
             fail setup/func/SS: -0.057025 ns (at least 0), u_cand_intake.rst_n_reg/QN to u_engine_7/rst_n; 147 of 10194 endpoints miss, by 2.696 ns in all
             fail hold/func/FF: -0.009134 ns (at least 0), u_result_out.second_q[63]_reg/QN to res_data[63]_reg/D; 18 of 10187 endpoints miss, by 0.05895 ns in all
-    OPEN  clocks       11 of 16 items passed, 466 s
+    OPEN  clocks       11 of 16 items passed, 822 s
             fail port_skew/func/SS/clk: 0.064567 ns (at most 0.04545), res_data[18]_reg/CLK at 0.7489, mean 0.6844; 64 of 265 port registers over
             fail slew/func/TT: 114.94 ps (at most 60), cost_tag[22]_reg/CLK; 18 of 4209 pins over
+    PASS  drc          3 of 3 items passed, 3488 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN cme_top (not signed off): 24 passed; open: slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
 Against the second pass's sign-off: setup -57.0 ps (was -182.3 ps), hold
 -9.1 ps (was -7.2 ps), port skew 64.6 ps now at the result data registers
-(was 61.2 ps at the fill capture registers; the cause is the delayed result
-gate, fixed in c7bd991 below), clock pin slew 114.9 ps on 18 pins (was
-99.7 ps on 20), 343 pins over the transition limit (was 145). The shift
-mode gives the same misses. This is not a sign-off record; the whole run,
-the flat timing and the other own checks on this top are still to be run,
-and the top's rows in ``signoff/pending`` keep the second pass's figures.
+(was 61.2 ps at the fill capture registers), clock pin slew 114.9 ps on 18
+pins (was 99.7 ps on 20), 343 pins over the transition limit (was 145).
+The shift mode gives the same misses. DRC, LVS, IR drop (1.10% on VDD,
+0.97% on VSS), equivalence, crossings and the bench on the final netlist
+pass.
 
-Not run or not read in this pass, for lack of time: the top's whole
-sign-off, the flat timing and skew across the hierarchy (run once at the
-end, which reported FAIL; its figures were not read), the layout, SLVT and idle power target
-checks, and the scan shift and four-state simulations on the final
-netlists. Their last results are the second pass's (run records Flat
-timing across the hierarchy, Target checks on the final layouts, and Scan
-shift and reset simulations).
+Each miss was traced to its cause in the routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Miss
+     - Cause
+     - Change for the next build
+   * - Setup -57.0 ps into ``u_engine_7/rst_n`` (flat: -100.5 ps to
+       ``u_engine_7/reset_q_reg``)
+     - synthesis reduced the engines' reset vector to one bit and merged it
+       with ``unit_rst_n``, so one register (named ``u_cand_intake.rst_n_reg``)
+       drove all eight engines and the units, through six hold buffers
+     - a register for each engine and one for the units, kept apart in
+       synthesis (7e21d56)
+   * - Fill inputs -37.9 ps into ``u_fill_intake.capture_data_q``, and hold
+       -9.1 ps at the result outputs
+     - the flow reads the port budgets from the register nearest the mean
+       clock arrival when the SDC is read; the skew repairs then moved that
+       register's clock 51 ps earlier at the fast corner
+       (``eng_pair_data[209]_reg``, 438.5 ps at ``10_eco``, 387.8 ps routed),
+       so the flow put up to 14 hold buffers on each fill input that
+       sign-off, counting from the new mean, read 100 ps clear of hold, and
+       saw the output holds 51 ps easier than sign-off did
+     - the SDC is read again after each skew repair (a2f4459)
+   * - Port skew 64.6 ps at the result data registers
+     - ``10_eco`` delayed the result data gate by three buffers for its
+       enable, which came from ``res_ready``
+     - the enable no longer takes ``res_ready`` (c7bd991), and the skew
+       repairs leave gates of port registers alone (a2f4459)
+   * - Clock slew 114.9 ps at ``cost_tag[22]_reg/CLK``
+     - the tree stage put the leaf's buffer 37 um east of its 16 registers,
+       which spread over only 34 um, so the leaf was not split
+     - the split counts the leaf's buffer in the span (a2f4459)
+   * - 343 pins over 320 ps
+     - nets of about 250 um from the strip to the south row, driven from
+       one end (``scan_en``'s branch, 248 um to ``wire7729``)
+     - repeaters at most every 100 um in the slew repairs (a2f4459)
+   * - ``rst_n`` to ``res_valid`` -24.0 ps
+     - 285 um from the north-edge ``rst_n`` pin to the east-edge
+       ``res_valid`` pin with a ``NOR2x1`` driving 70 um
+     - the repeaters above; not yet seen to close
+
+The project's own checks ran on the same netlists and databases:
+
+- ``make flat-checks`` (checkout of b01f6fd): FAIL. Flat timing in func
+  mode -100.5 ps setup at the slow corner (148 endpoints, the engine reset
+  above) and -9.1 ps hold at the fast corner (34 endpoints); shift mode
+  -24.0 ps (``rst_n`` to ``res_valid``) at the slow corner, and the fast
+  corner passes. Skew across the hierarchy passes: engine means within
+  38.7 ps of the top's at the slow corner (limit 144.6), worst pair
+  149.3 ps (limit 190).
+- ``make sim-checks`` (checkout of b01f6fd): the engine's scan shift and both
+  four-state reset checks pass; the top's scan shift FAILED in its trace, at
+  the first gate of each engine chain, since the script followed chains
+  only through buffers and inverters and the top now gates the engine
+  chains with ``test_mode`` (55e0528). The script follows such gates since
+  15ba200; run from that commit on the same netlists, all 18 top chains
+  shift (4,195 scan flops of the top's own and 16 engine chains of 2,568
+  flops, 690 s). A copy with one gate's ``test_mode`` input tied to 0
+  fails on that chain's trace.
+- ``make target-checks`` (checkout of b01f6fd): PASS. Engine utilization
+  51.37% of the core less the macros; channels 10.092 to 10.320 um; every
+  pin on its planned side; orientation and layers as planned. SLVT share
+  0.36% in the engine, 0.48% in the top's own cells, 0.37% in all. Idle
+  over full-load standard-cell power 13.26% at the slow corner and 7.14% at
+  the typical corner (limit 15%).
 
 Changes made after this top was started, for its next build:
 
@@ -249,13 +315,14 @@ Changes made after this top was started, for its next build:
   the value it already holds.
 - The engine repairs hold with a 14 ps margin (f638a92).
 
+The changes listed in the table above for the next build, and the engine's
+14 ps hold margin, went into the fourth pass (run record Fourth pass).
+
 Open after this pass:
 
-- Engine hold -5.5 ps on two scan paths (fix above, needs an engine
-  build and then a top build against its views).
-- The top's sign-off of the third-pass RTL and flow. On the global routes
-  the fill paths to the far engines now pass; the worst setup paths end at
-  ``u_rank.stage_1_key_q`` (-20.4 ps there).
+- Engine hold -5.5 ps on two scan paths.
+- The top's four open sign-off groups and the flat timing, with causes and
+  changes in the table above.
 - The top's detailed routing of this floorplan took over three hours in
   this pass (two hours in the second), most of it in stubborn-tile
   iterations with few violations.

@@ -1,0 +1,106 @@
+Fourth pass
+===========
+
+The third pass left both levels routed to GDS with their whole sign-off
+recorded, the engine OPEN on hold and the top OPEN on setup, hold, port skew,
+clock pin slew and transitions (run records Third pass and Top sign-off).
+This pass builds the engine again with a larger hold margin and the top
+again from synthesis with the changes that those misses called for. Figures
+come from the flow's logs in ``build/<level>/logs`` unless a ``signoff run``
+is named.
+
+Engine
+------
+
+The engine was built again from ``2_scan`` with the files of f638a92 (hold
+margin 14 ps before routing, was 6), eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - Hold WNS, slow / fast (ps)
+     - Cell area (um2)
+   * - ``10_eco``
+     - +44.4
+     - +34.6 / +14.0
+     - 5,307.5
+   * - ``11_route``, global routes
+     - +2.5
+     - +33.1 / +10.4
+     - 5,308.1
+
+The third pass had +1.1 ps of setup and +5.2 ps of hold at the fast corner
+on the global routes. The cells and taps take 51.9% of the core less the
+macros (51.4% in the third pass). Detailed routing reached 0 violations
+after 1 h 34 min (the machine was shared with the top's sign-off). The
+engine's sign-off run of these files is recorded in the run record Engine
+sign-off once it has ended.
+
+Top
+---
+
+The top's RTL changed at 7e21d56: each engine's reset comes from a register
+of its own, and the units' reset from another, all kept apart in synthesis.
+Synthesis had reduced the engines' reset vector to one bit and merged it
+with the units' register, which then drove all eight engines across the die
+(sign-off setup -57.0 ps at ``u_engine_7/rst_n``, flat -100.5 ps). The top
+bench got three checks for the mutants that this change brought into the
+draw (run record Mutants).
+
+The flow changed for the other misses (a2f4459, 441e197, and the setup
+margin below):
+
+- The SDC is read again after each skew repair, so that the port budgets
+  count from the register nearest the mean clock arrival at that point, as
+  sign-off counts them.
+- The skew repairs move a gate's clock only as far as keeps its port
+  registers within 40 ps of the mean clock arrival, or brings them nearer.
+- A clock leaf is split when its registers and its own buffer together span
+  more than 45 um (36 leaves split on the third pass's placed top, the cost
+  capture leaf with the 114.9 ps slew among them).
+- The slew repairs put a repeater at least every 100 um of wire.
+- The placed setup repair keeps a 40 ps margin for the global routes.
+
+A trial from the third pass's placed top (third-pass engine views, four
+threads, without the setup margin and with the skew repairs leaving gates
+of port registers unmoved) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS, slow (ps)
+     - Hold WNS, slow / fast (ps)
+     - Cell area (um2)
+   * - ``10_eco``
+     - +0.3
+     - +27.7 / +13.9
+     - 4,003.9
+   * - global routes
+     - -67.0
+     - -17.5 / -31.4
+     - 4,300.3
+   * - after the skew repair
+     - -67.7
+     - -22.3 / -33.9
+     -
+   * - after hold repair
+     - -73.2
+     - +16.4 / +5.4
+     - 4,335.7
+
+The placed repair inserted 1,890 buffers for the wire length limit and the
+global-route repair 1,283 more (1,197 long wires); ``rst_n`` to
+``res_valid`` read +12.8 ps (was -1.1 ps at this point in the third pass).
+The worst paths end at ``u_rank.stage_1_key_q``, from the cost capture
+registers of ``u_dispatch.g_engine[1]``, whose clock gate the skew repair
+left unmoved for its one port register while the third pass took a buffer
+back there. Their launch register drives 20 fF at 265 ps of slew and the
+inverter after it 14 loads, so the placed repair now keeps a 40 ps setup
+margin, and the skew repair may move such a gate within the port skew
+limit.
+
+The top's build from synthesis with these changes and the new engine views
+started at 23:40 (``make top-gds top-abstract``, eight threads).

@@ -15,18 +15,18 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the third pass of the first stepping (run record Third pass). The
-design is **not signed off**. The engine was built again from its clock tree
-with its bank clocks, port register branch and slew repaired; its whole
-`signoff run` ended OPEN with 27 checks passed and only `slack` open (hold
--5.5 ps on two scan paths). The top's RTL changed for three misses of the
-second pass (the fill broadcast's last stage held once for each engine
-column, the fill capture gate enabled from a register, and the engines'
-chains gated by `test_mode`), and the top is being built again against the
-new engine views. Until its sign-off is recorded, the top's figures below
-are those of the second pass, whose whole run ended OPEN (24 checks
-passed; `slack`, `clocks`, `electrical` and `levels` open).
-Every open item stands in `signoff/pending` with its figure and cause.
+This is the third pass of the first stepping, with a fourth under way (run
+records Third pass and Fourth pass). The design is **not signed off**. In the
+third pass the engine's whole `signoff run` ended OPEN with 27 checks passed
+and only `slack` open (hold -5.5 ps on two scan paths), and the top's ended
+OPEN with 24 checks passed and `slack`, `clocks`, `electrical` and `levels`
+open (setup -57.0 ps, hold -9.1 ps, port skew 64.6 ps, clock pin slew
+114.9 ps, 343 pins over the transition limit). DRC, LVS, IR drop,
+equivalence and crossings pass at both levels. Flat timing fails with the
+same causes; skew across the hierarchy, the scan shift and reset
+simulations and the layout, SLVT and idle power targets pass. Every open
+item stands in `signoff/pending` with its figure and cause, and the changes
+made for them are being built in the fourth pass.
 
 ![Routed top level](runs/images/cme_top_route.png)
 
@@ -39,39 +39,42 @@ Every open item stands in `signoff/pending` with its figure and cause.
 | Re-search loop | at most 8 cycles | 6 step to step, 8 from ranking to the first step | assertion in `cme_top`, top bench workload run |
 | Block time | about 1,900 cycles | 1,909 cycles (`bench_block_cycles`) | top bench, dfdc960 |
 | Engine cells | about 26,000 (estimate) | 34,845 at synthesis, `PIXELS = 2` | engine sign-off run, files of 1706672 |
-| Top cells, own logic | about 14,000 (estimate) | 16,234 at synthesis, engines excluded | `make top-synth`, files of b01f6fd |
+| Top cells, own logic | about 14,000 (estimate) | 16,474 at synthesis, engines excluded | `make top-synth`, 441e197 |
 | Engine setup slack, sign-off, slow corner | met | +23.7 ps | engine sign-off run, files of 1706672 |
 | Engine hold slack, sign-off | met | -5.5 ps at the fast corner on two scan paths (open) | engine sign-off run, files of 1706672 |
-| Engine standard-cell utilization | 51% | 51.37% routed (cells and taps, 5,249.0 um2), 47.95% at global placement | `scripts/check_final.py`, files of 8153cae |
+| Engine standard-cell utilization | 51% | 51.37% routed (cells and taps), 51.9% in the fourth pass's flow log | `scripts/check_final.py`, files of 1706672 |
 | Engine outline | rectangular | 112.32 um by 122.58 um (core 110.16 um by 118.26 um) | engine floorplan, files of 8153cae |
 | Engine IR drop | at most 1% | pass, fed at the top's 154 VDD and 132 VSS M7 crossings | engine sign-off run, files of 1706672 |
 | Engine power, typical corner | | 23.3 mW | engine sign-off run, files of 1706672 |
 | Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off run, files of 1706672 |
 | Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | pass | engine sign-off run, files of 1706672 |
 | Channels between engines | at most 12 um | 10.32 um across, 10.09 um between the rows | top floorplan log, files of 925814a |
-| Top setup and hold at sign-off | met | setup -182.3 ps (slow, fill broadcast to the south-east engines), hold -7.2 ps (fast, 43 endpoints) (open) | top sign-off run, files of 925814a |
-| Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 99.7 ps (typical, 20 of 3,792), 145 pins up to 549 ps (open) | top sign-off run, files of 925814a |
-| Top IR drop, LVS, routing, DRC | see `signoff/cme_top.limits.toml` | IR 1.05% (VDD) and 0.89% (VSS) against 2%; LVS and routing pass; DRC pass | top sign-off run, files of 925814a |
-| SLVT share of cells | at most 35% | 0.36% in the engine, 0.88% in the top, 0.40% in all | `make target-checks`, second pass |
-| Idle power over full load | at most 15% | 12.57% slow, 6.35% typical, standard cells of the flat final netlists (SRAMs excluded) | `make target-checks`, second pass |
-| Layout targets (utilization, channels, pins, orientation, layers, supply pins) | as planned | 15 of 15 pass | `make target-checks`, second pass |
-| Flat timing of the top with eight engines | met | func setup -240.0 ps slow, hold -7.2 ps fast; shift setup -0.9 ps slow (open) | `make flat-checks`, run record Flat timing |
-| Skew across the hierarchy | engine means within 145 ps, pairs within 190 ps | engine means within 47.8 ps, worst pair 117.0 ps | `make flat-checks`, run record Flat timing |
-| Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks`, second pass |
+| Top setup and hold at sign-off | met | setup -57.0 ps (slow, shared engine reset register to `u_engine_7`), hold -9.1 ps (fast, 18 endpoints at the result outputs) (open) | top sign-off run, files of b01f6fd |
+| Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 114.9 ps (typical, 18 of 4,209), 343 pins up to 496 ps (open) | top sign-off run, files of b01f6fd |
+| Top IR drop, LVS, routing, DRC | see `signoff/cme_top.limits.toml` | IR 1.10% (VDD) and 0.97% (VSS) against 2%; LVS and routing pass; DRC pass | top sign-off run, files of b01f6fd |
+| SLVT share of cells | at most 35% | 0.36% in the engine, 0.48% in the top, 0.37% in all | `make target-checks`, third pass (files of b01f6fd) |
+| Idle power over full load | at most 15% | 13.26% slow, 7.14% typical, standard cells of the flat final netlists (SRAMs excluded) | `make target-checks`, third pass (files of b01f6fd) |
+| Layout targets (utilization, channels, pins, orientation, layers, supply pins) | as planned | 15 of 15 pass | `make target-checks`, third pass (files of b01f6fd) |
+| Flat timing of the top with eight engines | met | func setup -100.5 ps slow (engine reset), hold -9.1 ps fast; shift setup -24.0 ps slow (open) | `make flat-checks`, third pass (files of b01f6fd) |
+| Skew across the hierarchy | engine means within 144.6 ps, pairs within 190 ps | engine means within 38.7 ps, worst pair 149.3 ps | `make flat-checks`, third pass (files of b01f6fd) |
+| Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks` and `scan_shift.py` of 15ba200, third pass |
 | Engine bench mutants | 85% and 70% | pass | engine sign-off run, files of 1706672 |
-| Top bench mutants | 85% and 70% | 27 of 30, 16 of 20 | `make ci`, 0d6f9a1 |
+| Top bench mutants | 85% and 70% | 26 of 30, 16 of 20 | `signoff run --only ...,mutants`, 346c3d4 |
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
 
 RTL freeze is declared at commit dfdc960, the last RTL change (the top's
 clock-gate test enables from a register of their own, for a 513 ps setup
 miss in the top's first clock tree). From here an RTL change needs a reason
-from a report, a review or a failing test. The third pass changed the top's RTL at 55e0528 for three misses of the
-second pass's top sign-off, and the result data gate's enable at c7bd991 for a
-fourth (run record Third pass).
+from a report, a review or a failing test. The third pass changed the top's
+RTL at 55e0528 for three misses of the second pass's top sign-off, and the
+result data gate's enable at c7bd991 for a fourth (run record Third pass).
+The fourth pass gives each engine a reset register of its own at 7e21d56,
+for the third pass's setup miss at `u_engine_7/rst_n` (run record Fourth
+pass).
 
 Open at this pass (each in `signoff/pending` with its figure): the engine's
-hold on two scan paths (-5.5 ps), and the top's items of the second pass
-until the top's third-pass sign-off is recorded. The engine is 34% over its
+hold on two scan paths (-5.5 ps), and the top's setup, hold, port skew, clock
+pin slew and transition misses of the third pass. The engine is 34% over its
 planned cell count (see `runs/engine_sizing.rst`).
 
 ## Layout of the repository
