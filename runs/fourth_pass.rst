@@ -34,9 +34,15 @@ margin 14 ps before routing, was 6), eight threads:
 The third pass had +1.1 ps of setup and +5.2 ps of hold at the fast corner
 on the global routes. The cells and taps take 51.9% of the core less the
 macros (51.4% in the third pass). Detailed routing reached 0 violations
-after 1 h 34 min (the machine was shared with the top's sign-off). The
-engine's sign-off run of these files is recorded in the run record Engine
-sign-off once it has ended.
+after 1 h 34 min (the machine was shared with the top's sign-off).
+
+The engine's whole sign-off of these files ended OPEN with 26 checks passed
+(run record Engine sign-off). Hold is now -1.3 ps on one scan path at the
+fast corner (was -5.5 ps on two), setup +22.1 ps. A new transition miss
+stands open with it: 15 pins at the fast corner only, up to 333 ps against
+320, all on one placement buffer's net of 76 loads over 140 um. The first
+run of the command ended FAIL on that miss, before its row was in the
+pending list.
 
 Top
 ---

@@ -56,3 +56,64 @@ three into ``reset_q_reg/SI``), port skew and clock slew now pass (were
 synthesis. The figures are in ``runs/signoff.csv``. Paths that touch the
 SRAMs rest on the kit's typical-only macro view and are estimates, as the
 tool notes.
+
+Fourth pass
+-----------
+
+The same command ran on the final engine of the fourth pass (files of
+f638a92, hold margin 14 ps, run record Fourth pass). Its first run ended
+FAIL on ``electrical``: 15 pins over the transition limit at the fast
+corner, a miss that the pending list did not yet hold. Once the row was
+added (with the new hold figure in the ``slack`` row), the whole run was
+repeated with ``-j 5`` and ended OPEN, with 26 checks passed and ``slack``
+and ``electrical`` open. The tool's own lines of the second run, with the
+shift mode's repeats and the pending reasons left out::
+
+    signoff 1.6d: cme_engine (block, asap7); logs in /var/cache/kanjira-build/signoff/cme_engine
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  design       14 of 14 items passed, 59 s
+    PASS  equiv        6 of 6 items passed, 131 s
+    PASS  crossings    3 of 3 items passed, 164 s
+    PASS  lvs          7 of 7 items passed, 192 s
+    PASS  grid         7 of 7 items passed, 240 s
+    PASS  parasitics   3 of 3 items passed, 378 s
+    OPEN  electrical   11 of 13 items passed, 379 s
+            fail slew/func/FF: 15 pins over; worst _34295_/B 0.3331 ns (at most 0.32), _33845_/B 0.3331 ns (at most 0.32) [open: see signoff/pending]
+    OPEN  slack        34 of 36 items passed, 380 s
+            fail hold/func/FF: -0.001313 ns (at least 0), u_pair_ctrl.g_slot[0].phase_x[4]_reg/QN to u_interp_v.g_group[1].history[21]_reg/SI; 1 of 10676 endpoints miss, by 0.001313 ns in all [open: see signoff/pending]
+    PASS  corners      11 of 11 items passed, 380 s
+    PASS  power        3 of 3 items passed, 595 s
+    PASS  exceptions   3 of 3 items passed, 652 s
+    PASS  constrained  19 of 19 items passed, 653 s
+    PASS  clocks       10 of 10 items passed, 653 s
+    PASS  sdc          20 of 20 items passed, 653 s
+    PASS  macros       7 of 7 items passed, 653 s
+    PASS  routing      6 of 6 items passed, 719 s
+    PASS  bench        11 of 11 items passed, 730 s
+    PASS  coverage     3 of 3 items passed, 733 s
+    PASS  gatesim      16 of 16 items passed, 877 s
+    PASS  rtl          7 of 7 items passed, 959 s
+    PASS  ir           2 of 2 items passed, 970 s
+    PASS  drc          3 of 3 items passed, 1137 s
+    PASS  mutants      2 of 2 items passed, 1188 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_pair_cycles=120 bench_pair_latency=134 synth_cells=34845 die_area_um2=13768 core_area_um2=13028 cell_area_um2=5256.9 wire_length_um=1.8732e+05 power_mw=23.33 period_ns=0.909 setup_slack_ns=0.022072 hold_slack_ns=-0.001313 timed_endpoints=21358 exceptions=4 excepted_endpoints=0
+    SIGNOFF OPEN cme_engine (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Against the third pass: hold -1.3 ps on one scan path (was -5.5 ps on two),
+setup +22.1 ps (was +23.7), 5,256.9 um2 of cells (was 5,198.4), 23.33 mW,
+187,320 um of wire. The transition miss is new: one placement buffer,
+``place1121`` (BUFx10), drives 76 AO21 inputs over 140 um of wire and reads
+333 ps at the fast corner and 318 ps at the slow corner, where the flow's
+slew repair with its 10% margin had passed it. The figures are in
+``runs/signoff.csv``.
+

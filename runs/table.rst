@@ -211,6 +211,17 @@ the macros.
      - 0 router violations after 32 iterations, drc PASS
      - 3,967.0; 3,649.7 (sign-off, no taps)
      - strip and channels
+   * - engine fourth pass
+     - files of ``f638a92``
+     - engine
+     - GDS, whole sign-off (OPEN)
+     - +2.5 (global routes); +22.1 (sign-off)
+     - 0
+     - +33.1 / +10.4 (global routes); -1.3 (sign-off, fast)
+     - 0
+     - 0 router violations, drc PASS
+     - 5,308.1 (cells and taps); 5,256.9 (sign-off)
+     - 51.9%
    * - top trial of the fourth pass
      - ``a2f4459``, with the slack read of ``441e197``
      - top

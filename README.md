@@ -18,7 +18,9 @@ in each engine, 32 in all.
 This is the third pass of the first stepping, with a fourth under way (run
 records Third pass and Fourth pass). The design is **not signed off**. In the
 third pass the engine's whole `signoff run` ended OPEN with 27 checks passed
-and only `slack` open (hold -5.5 ps on two scan paths), and the top's ended
+and only `slack` open (hold -5.5 ps on two scan paths); the fourth pass's
+engine ended OPEN with 26 passed (hold -1.3 ps on one scan path, and 15
+pins over the transition limit at the fast corner). The third pass's top ended
 OPEN with 24 checks passed and `slack`, `clocks`, `electrical` and `levels`
 open (setup -57.0 ps, hold -9.1 ps, port skew 64.6 ps, clock pin slew
 114.9 ps, 343 pins over the transition limit). DRC, LVS, IR drop,
@@ -34,20 +36,20 @@ made for them are being built in the fourth pass.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Pair rate of an engine | at most 128 cycles | 120 cycles (`bench_pair_cycles`) | engine sign-off run, files of 1706672 |
-| Pair latency, engine pins | at most 136 cycles | 134 cycles | engine sign-off run, files of 1706672 |
+| Pair rate of an engine | at most 128 cycles | 120 cycles (`bench_pair_cycles`) | engine sign-off run, files of f638a92 |
+| Pair latency, engine pins | at most 136 cycles | 134 cycles | engine sign-off run, files of f638a92 |
 | Re-search loop | at most 8 cycles | 6 step to step, 8 from ranking to the first step | assertion in `cme_top`, top bench workload run |
 | Block time | about 1,900 cycles | 1,909 cycles (`bench_block_cycles`) | top bench, dfdc960 |
 | Engine cells | about 26,000 (estimate) | 34,845 at synthesis, `PIXELS = 2` | engine sign-off run, files of 1706672 |
 | Top cells, own logic | about 14,000 (estimate) | 16,474 at synthesis, engines excluded | `make top-synth`, 441e197 |
-| Engine setup slack, sign-off, slow corner | met | +23.7 ps | engine sign-off run, files of 1706672 |
-| Engine hold slack, sign-off | met | -5.5 ps at the fast corner on two scan paths (open) | engine sign-off run, files of 1706672 |
+| Engine setup slack, sign-off, slow corner | met | +22.1 ps | engine sign-off run, files of f638a92 |
+| Engine hold slack, sign-off | met | -1.3 ps at the fast corner on one scan path (open) | engine sign-off run, files of f638a92 |
 | Engine standard-cell utilization | 51% | 51.37% routed (cells and taps), 51.9% in the fourth pass's flow log | `scripts/check_final.py`, files of 1706672 |
 | Engine outline | rectangular | 112.32 um by 122.58 um (core 110.16 um by 118.26 um) | engine floorplan, files of 8153cae |
-| Engine IR drop | at most 1% | pass, fed at the top's 154 VDD and 132 VSS M7 crossings | engine sign-off run, files of 1706672 |
-| Engine power, typical corner | | 23.3 mW | engine sign-off run, files of 1706672 |
-| Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off run, files of 1706672 |
-| Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | pass | engine sign-off run, files of 1706672 |
+| Engine IR drop | at most 1% | pass, fed at the top's 154 VDD and 132 VSS M7 crossings | engine sign-off run, files of f638a92 |
+| Engine power, typical corner | | 23.3 mW | engine sign-off run, files of f638a92 |
+| Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off run, files of f638a92 |
+| Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins pass; 15 pins up to 333 ps at the fast corner on one net (open) | engine sign-off run, files of f638a92 |
 | Channels between engines | at most 12 um | 10.32 um across, 10.09 um between the rows | top floorplan log, files of 925814a |
 | Top setup and hold at sign-off | met | setup -57.0 ps (slow, shared engine reset register to `u_engine_7`), hold -9.1 ps (fast, 18 endpoints at the result outputs) (open) | top sign-off run, files of b01f6fd |
 | Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 114.9 ps (typical, 18 of 4,209), 343 pins up to 496 ps (open) | top sign-off run, files of b01f6fd |
@@ -58,7 +60,7 @@ made for them are being built in the fourth pass.
 | Flat timing of the top with eight engines | met | func setup -100.5 ps slow (engine reset), hold -9.1 ps fast; shift setup -24.0 ps slow (open) | `make flat-checks`, third pass (files of b01f6fd) |
 | Skew across the hierarchy | engine means within 144.6 ps, pairs within 190 ps | engine means within 38.7 ps, worst pair 149.3 ps | `make flat-checks`, third pass (files of b01f6fd) |
 | Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks` and `scan_shift.py` of 15ba200, third pass |
-| Engine bench mutants | 85% and 70% | pass | engine sign-off run, files of 1706672 |
+| Engine bench mutants | 85% and 70% | pass | engine sign-off run, files of f638a92 |
 | Top bench mutants | 85% and 70% | 26 of 30, 16 of 20 | `signoff run --only ...,mutants`, 346c3d4 |
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
 
@@ -73,7 +75,7 @@ for the third pass's setup miss at `u_engine_7/rst_n` (run record Fourth
 pass).
 
 Open at this pass (each in `signoff/pending` with its figure): the engine's
-hold on two scan paths (-5.5 ps), and the top's setup, hold, port skew, clock
+hold on one scan path (-1.3 ps) and its transition miss on one net, and the top's setup, hold, port skew, clock
 pin slew and transition misses of the third pass. The engine is 34% over its
 planned cell count (see `runs/engine_sizing.rst`).
 
