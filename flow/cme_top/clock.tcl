@@ -115,11 +115,14 @@ proc buffer_wire {name from to input_net span} {
 # The span counts the leaf's own buffer too: in the third pass a leaf of
 # engine 4's cost capture had its 16 registers within 34 um but its buffer
 # 37 um east of them, and slewed 114.9 ps at cost_tag[22]_reg/CLK at the
-# typical corner (top sign-off of clocks, 18 pins over the limit).
+# typical corner (top sign-off of clocks, 18 pins over the limit). Nets
+# behind the builder's wire repeaters count as leaves too: one of them
+# reached unit_rst_n and two engines' reset registers over 138 um of the
+# strip and slewed 149.5 ps after the tree stage of the fourth pass.
 set split_span [expr {45 * $dbu}]
 set splits 0
 foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set driver ""
@@ -127,11 +130,14 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      set driver ""
+      break
     } elseif {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       lappend loads [list {*}[pin_center $iterm] $iterm]
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 4} {
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $loads]} {
     continue
   }
   set driver_point [pin_center [$driver findITerm Y]]
@@ -140,6 +146,21 @@ foreach net [$block getNets] {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {$width + $height <= $split_span} {
+    continue
+  }
+
+  # Repeat the wire to a leaf of too few registers to split
+  if {[llength $loads] < 4} {
+    set x [expr {round(double([::tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]]) / [llength $loads])}]
+    set y [expr {round(double([::tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]]) / [llength $loads])}]
+    set end [buffer_wire leaf_wire_$splits $driver_point [list $x $y] $net 45]
+    foreach load $loads {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $end
+    }
+    incr splits
+    puts [format "Repeated leaf %s of %d registers over %.1f by %.1f um" [$net getName] [llength $loads] \
+      [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
     continue
   }
   set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
