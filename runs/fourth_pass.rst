@@ -108,5 +108,69 @@ inverter after it 14 loads, so the placed repair now keeps a 40 ps setup
 margin, and the skew repair may move such a gate within the port skew
 limit.
 
-The top's build from synthesis with these changes and the new engine views
-started at 23:40 (``make top-gds top-abstract``, eight threads).
+The top was then built from synthesis with these changes and the new engine
+views (``make top-gds top-abstract``, eight threads, files of 4753f77, engine
+files of f638a92):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - Hold WNS, slow / fast (ps)
+     - Cell area (um2)
+   * - ``1_synth``
+     -
+     -
+     - 16,474 cells
+   * - ``8_place``
+     - +49.2
+     - +12.3 / -47.0
+     - 3,152.1
+   * - ``9_cts``
+     - -43.0
+     - -100.7 / -74.0
+     - 3,390.2
+   * - ``10_eco``
+     - +31.3
+     - +26.1 / +13.9
+     - 4,039.8
+   * - global routes
+     - -106.0
+     - +4.1 / -17.3
+     - 4,039.8
+   * - after slew repair
+     - -117.9
+     - -39.9 / -68.1
+     - 4,361.1
+   * - after the skew repair
+     - -61.1
+     - -39.9 / -68.1
+     - 4,359.9
+   * - after hold repair
+     - -61.1
+     - +18.1 / -0.5
+     - 4,445.6
+
+Global routing ended with no overflow (18.5% of the resources used, 620,629
+um of wire). The worst paths on the global routes start at the cost capture
+registers of ``u_dispatch.g_engine[4]``, which placement spread over 215 um
+of the strip (x = 127 to 342 um). The tree builder gave them two leaves, and
+the split parts of one of them hang on a buffer that drives five part
+buffers over 176 um: the part buffer at x = 164 um sees 263 ps of slew and
+88 ps of wire delay, so ``cost_data[80]_reg`` launches about 170 ps after
+the registers that capture its paths in ``u_rank``. The skew repair took
+the gate's one delay buffer back (launch slack -85.3 ps before it). Detailed
+routing started at 00:27 with -61.1 ps of setup left, since a new build
+could not reach detailed routing and finish it within this session.
+
+The tree stage of this build also left ``unit_rst_n`` and the reset
+registers of engines 1 and 2 on a net behind one of the builder's wire
+repeaters, 138 um long, with 149.5 ps of clock pin slew at the slow corner
+on placement parasitics, and engine 3's reset register alone 113 um from
+its repeater. The leaf split looked only at the builder's ``clknet_`` nets
+and at leaves of four registers or more. From 5cd6830 it takes every clock
+net of a buffer, and repeats the wire every 45 um to a leaf of fewer than
+four registers. Run again on this build's placed top, the tree stage gave
+a worst clock pin slew of 69.4 ps (one pin over 54 ps, was five) and
+-37.7 ps of setup (was -43.0). That change is not in the top being routed.

@@ -233,6 +233,17 @@ the macros.
      - not run
      - 4,335.7
      - strip and channels
+   * - top fourth pass
+     - files of ``4753f77`` (engine ``f638a92``)
+     - top
+     - detailed routing started (global routes done)
+     - +31.3 (``10_eco``); -61.1 (global routes, after hold repair)
+     - -1,214.4 (global routes)
+     - +18.1 / -0.5 (global routes)
+     - 0
+     - running
+     - 4,445.6
+     - strip and channels
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the

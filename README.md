@@ -27,8 +27,10 @@ open (setup -57.0 ps, hold -9.1 ps, port skew 64.6 ps, clock pin slew
 equivalence and crossings pass at both levels. Flat timing fails with the
 same causes; skew across the hierarchy, the scan shift and reset
 simulations and the layout, SLVT and idle power targets pass. Every open
-item stands in `signoff/pending` with its figure and cause, and the changes
-made for them are being built in the fourth pass.
+item stands in `signoff/pending` with its figure and cause. The changes
+made for them are in the fourth pass's top, whose detailed routing started
+with -61.1 ps of setup on the global routes (run record Fourth pass); it has
+no sign-off yet.
 
 ![Routed top level](runs/images/cme_top_route.png)
 
