@@ -141,21 +141,60 @@ proc delay_late_enables {} {
       puts [format "Gate %s: enable slack %.1f ps, but its registers have only %.1f ps to give" [$inst getName] $slack $spare]
       continue
     }
-    set input_net [[$inst findITerm CLK] getNet]
-    for {set step 0} {$step < $count} {incr step} {
-      set name enable_clock_delay_[$inst getId]_$step
-      set buffer [odb::dbInst_create $block $buffer_master $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $input_net
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation {*}[$inst getLocation]
-      $buffer setPlacementStatus PLACED
-      set input_net $net
-    }
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $input_net
+    delay_gate $inst $count enable_clock_delay
     puts [format "Gate %s: enable slack %.1f ps, %d clock delay buffers, registers had %.1f ps" [$inst getName] $slack $count $spare]
+  }
+}
+
+# Put count delay buffers in front of a gate's clock pin
+proc delay_gate {inst count prefix} {
+  global block buffer_master
+  set input_net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < $count} {incr step} {
+    set name ${prefix}_[$inst getId]_$step
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set input_net $net
+  }
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $input_net
+}
+
+# Delay the clock of each gate whose registers capture paths that miss
+# setup, as far as the paths out of them allow. The cost capture registers
+# of a far engine launch late from a leaf spread over the strip, and the
+# rank registers that capture them have time to spare on their way out.
+proc delay_early_captures {} {
+  global buffer_delay
+  foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+    set inst [sta::sta_to_db_inst $gate]
+    set registers [register_cells [gated_registers [[$inst findITerm GCLK] getNet]]]
+    if {![llength $registers]} {
+      continue
+    }
+    set paths [find_timing_paths -to $registers -path_delay max]
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] >= 0} {
+      continue
+    }
+    set in_slack [get_property [lindex $paths 0] slack]
+    set paths [find_timing_paths -from $registers -path_delay max]
+    set out_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1000.0}]
+    set count [expr {int(ceil((5.0 - $in_slack) / $buffer_delay))}]
+    while {$count > 0 && $out_slack - $count * $buffer_delay < 20.0} {
+      incr count -1
+    }
+    set count [allowed_steps $registers $count $buffer_delay]
+    if {$count == 0} {
+      continue
+    }
+    delay_gate $inst $count capture_clock_delay
+    puts [format "Gate %s: capture slack %.1f ps, launch slack %.1f ps, %d clock delay buffers" \
+      [$inst getName] $in_slack $out_slack $count]
   }
 }
 

@@ -45,6 +45,7 @@ report_stage_timing 11_route.repaired
 source $::env(FLOW_DIR)/cme_top/clock_skew.tcl
 global_route -start_incremental
 advance_late_launches
+delay_early_captures
 connect_supplies
 global_route -end_incremental -congestion_report_file $report_dir/11_route.skew.rpt
 # Count the port budgets from the register now nearest the mean clock
