@@ -174,3 +174,44 @@ net of a buffer, and repeats the wire every 45 um to a leaf of fewer than
 four registers. Run again on this build's placed top, the tree stage gave
 a worst clock pin slew of 69.4 ps (one pin over 54 ps, was five) and
 -37.7 ps of setup (was -43.0). That change is not in the top being routed.
+
+The skew repair on the global routes only took delay buffers back from late
+launches. From c835921 it also delays the clock of a gate whose registers
+capture paths that miss setup, as far as the paths out of those registers
+(20 ps kept) and its port registers allow. A trial of the route stage up to
+detailed routing, from this build's ``10_eco`` database (four threads,
+``build/lead`` scratch copy of ``route.tcl`` without its last step), first
+repeated this build's figures exactly on the global routes and after the
+slew repair, and then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - This build (ps)
+     - Trial with c835921 (ps)
+   * - Setup WNS / TNS after the skew repair
+     - -61.1 / -1,213.8
+     - -10.4 / -13.3
+   * - Setup WNS / TNS after hold repair
+     - -61.1 / -1,214.4
+     - -10.4 / -13.3
+   * - Hold WNS slow / fast after hold repair
+     - +18.1 / -0.5
+     - +8.0 / -0.5
+
+It delayed ``u_rank.u_gate_stage_1`` by three buffers (capture slack
+-57.4 ps, launch slack +103.8 ps), ``u_result_out.u_gate_data`` by one
+(its port registers allowed one) and ``u_cand_intake.u_gate_control`` by
+one. The worst endpoints left are the enables of ``u_rank.u_gate_control``
+(-10.4 ps) and ``u_fill_intake.u_gate_control`` (-2.8 ps). This change and
+the clock leaf change of 5cd6830 are not in the top being routed; a build
+from the tree stage with both needs about an hour to the global routes and
+then the detailed routing.
+
+Not run in this pass: the top's sign-off, flat timing, scan shift, reset and
+target checks of the fourth-pass top, which is still in detailed routing,
+and any build of the top with 5cd6830 and c835921. The engine's transition
+miss has no fix yet; a larger slew margin on the global routes or a fanout
+limit for the placement buffers are the candidates.
+
