@@ -211,7 +211,15 @@ then the detailed routing.
 
 Not run in this pass: the top's sign-off, flat timing, scan shift, reset and
 target checks of the fourth-pass top, which is still in detailed routing,
-and any build of the top with 5cd6830 and c835921. The engine's transition
-miss has no fix yet; a larger slew margin on the global routes or a fanout
-limit for the placement buffers are the candidates.
+and any build of the top with 5cd6830 and c835921.
+
+The engine's transition miss has no fix yet. The flow's own extraction of
+the routed engine reads the same 333.15 ps at ``_34295_/B`` at the fast
+corner, while ``place1121/Y`` switches in 81 ps: its 76 loads lie within
+about 11 um of it, but the net's routed wire is 140 um long, so the slew
+comes from the wire. A trial of ``repair_design`` on the routed engine with
+the extracted parasitics (scratch copy of the post-route stage with only
+that repair) found the one violating net and changed no cell. A fanout
+limit for the placement repair, set in the flow session and not in the SDC,
+is the candidate fix for the next engine build.
 
