@@ -221,5 +221,8 @@ comes from the wire. A trial of ``repair_design`` on the routed engine with
 the extracted parasitics (scratch copy of the post-route stage with only
 that repair) found the one violating net and changed no cell. A fanout
 limit for the placement repair, set in the flow session and not in the SDC,
-is the candidate fix for the next engine build.
+was tried on this engine's global placement: a limit of 32 buffered 130
+nets and left +4.5 ps of setup after the placed repair, a limit of 64
+buffered 25 nets and left +33.3 ps, against +79.2 ps without a limit, so
+neither was taken. The miss stays open.
 
