@@ -42,7 +42,7 @@ no sign-off yet.
 | Pair latency, engine pins | at most 136 cycles | 134 cycles | engine sign-off run, files of f638a92 |
 | Re-search loop | at most 8 cycles | 6 step to step, 8 from ranking to the first step | assertion in `cme_top`, top bench workload run |
 | Block time | about 1,900 cycles | 1,909 cycles (`bench_block_cycles`) | top bench, dfdc960 |
-| Engine cells | about 26,000 (estimate) | 34,845 at synthesis, `PIXELS = 2` | engine sign-off run, files of 1706672 |
+| Engine cells | about 26,000 (estimate) | 34,845 at synthesis, `PIXELS = 2` | engine sign-off run, files of f638a92 |
 | Top cells, own logic | about 14,000 (estimate) | 16,474 at synthesis, engines excluded | `make top-synth`, 441e197 |
 | Engine setup slack, sign-off, slow corner | met | +22.1 ps | engine sign-off run, files of f638a92 |
 | Engine hold slack, sign-off | met | -1.3 ps at the fast corner on one scan path (open) | engine sign-off run, files of f638a92 |
