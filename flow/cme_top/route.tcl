@@ -46,6 +46,7 @@ source $::env(FLOW_DIR)/cme_top/clock_skew.tcl
 global_route -start_incremental
 advance_late_launches
 delay_early_captures
+delay_late_enables
 connect_supplies
 global_route -end_incremental -congestion_report_file $report_dir/11_route.skew.rpt
 # Count the port budgets from the register now nearest the mean clock
