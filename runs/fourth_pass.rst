@@ -209,6 +209,44 @@ the clock leaf change of 5cd6830 are not in the top being routed; a build
 from the tree stage with both needs about an hour to the global routes and
 then the detailed routing.
 
+The next pass's configuration was tried as well: from this build's placed
+top, the tree stage with 5cd6830, the placed repair, and the route stage up
+to detailed routing, four threads in scratch folders. With only the capture
+delays of c835921 the global routes ended at -44.4 ps (TNS -56.4 ps), all of
+it at two gate enables (``u_rank.u_gate_control`` -44.4 ps,
+``u_fill_intake.u_gate_control`` -14.5 ps), with every register endpoint
+met. The route stage's skew repair then also delays gates whose enables
+miss setup, as the placed repair already did (f01874a), and the same
+trial from the same placed-repair database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS / TNS, slow (ps)
+     - Hold WNS slow / fast (ps)
+   * - ``10_eco``
+     - +22.9 / 0
+     - +28.4 / +13.9
+   * - global routes
+     - -320.0 / -16,457.3 (``u_engine_5/pair_data`` before slew repair)
+     - -13.0 / -40.4
+   * - after slew repair
+     - -116.0 / -12,927.3
+     - +0.9 / -27.7
+   * - after the skew repair
+     - -15.6 / -15.6
+     - -36.3 / -37.5
+   * - after hold repair
+     - -13.0 / -23.3
+     - +18.2 / +4.4
+
+The one endpoint left is the enable of ``u_fill_intake.u_gate_control``,
+whose port registers allowed no delay. On the global routes 18 pins remain
+over the transition limit (49 in the top being routed), the worst on the
+engines' ``scan_in`` nets and the repeaters before them (up to 708 ps at
+``wire7785/A``).
+
 Not run in this pass: the top's sign-off, flat timing, scan shift, reset and
 target checks of the fourth-pass top, which is still in detailed routing,
 and any build of the top with 5cd6830 and c835921.
