@@ -244,6 +244,17 @@ the macros.
      - running
      - 4,445.6
      - strip and channels
+   * - top trial of the next pass
+     - ``f01874a`` (tree stage of ``5cd6830``), from the fourth pass's placed top
+     - top
+     - global route (scratch folder, fourth-pass engine views)
+     - +22.9 (``10_eco``); -13.0 (global routes, after hold repair)
+     - -23.3
+     - +18.2 / +4.4 (global routes, after hold repair)
+     - 0
+     - not run
+     - 
+     - strip and channels
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the

@@ -30,7 +30,8 @@ simulations and the layout, SLVT and idle power targets pass. Every open
 item stands in `signoff/pending` with its figure and cause. The changes
 made for them are in the fourth pass's top, whose detailed routing started
 with -61.1 ps of setup on the global routes (run record Fourth pass); it has
-no sign-off yet.
+no sign-off yet. Later flow changes, not in that top, ended a trial of the
+next build at -13.0 ps on one gate enable on the global routes.
 
 ![Routed top level](runs/images/cme_top_route.png)
 
