@@ -253,7 +253,7 @@ the macros.
      - +18.2 / +4.4 (global routes, after hold repair)
      - 0
      - not run
-     - 
+     - 4,449.2
      - strip and channels
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
