@@ -90,8 +90,15 @@ legalize_and_reroute
 check_placement -verbose
 report_stage_timing 11_route.hold
 
-# Route in detail, within the layers set above
-detailed_route -output_drc $report_dir/11_route.drc.rpt -verbose 1 \
+# Keep the global routes, so that detailed routing can be tried again from
+# them without the repairs
+write_db $block_build/11_route.global.odb
+
+# Route in detail, within the layers set above. Each iteration writes its
+# violations with their places to a report of its own, since the top's
+# first iterations have left over 16,000 violations, nearly all on M2 to
+# M4, whose places the final report no longer shows (run record Fifth pass)
+detailed_route -output_drc $report_dir/11_route.drc.rpt -drc_report_iter_step 1 -verbose 1 \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
 connect_supplies
 
