@@ -325,13 +325,33 @@ $(DIFFWTD)/rtl.done: $(DIFFWTD)/stamps/rtl
 
 diffwtd-rtl: $(DIFFWTD)/rtl.done
 
-# Synthesize both levels of the final drop beside the first stepping's builds
-$(eval $(call synth_rule,cme_engine,$(DIFFWTD_ENGINE),$(DIFFWTD_ENGINE_RTL),))
-$(eval $(call synth_rule,cme_top,$(DIFFWTD_TOP),$(DIFFWTD_TOP_RTL),cme_engine))
+# Build both levels of the final drop beside the first stepping's, with the
+# same scripts, so that each starts from the same outline, pins, macro places
+# and power grid
+DIFFWTD_ENGINE_VIEWS := $(DIFFWTD_ENGINE)/views
+DIFFWTD_TOP_VIEWS := $(DIFFWTD_ENGINE_VIEWS)/cme_engine.lef $(DIFFWTD_ENGINE_VIEWS)/cme_engine_slow.lib \
+  $(DIFFWTD_ENGINE_VIEWS)/cme_engine_fast.lib
+MACRO_LEFS_cme_top_diffwtd := $(DIFFWTD_ENGINE_VIEWS)/cme_engine.lef
+
+$(eval $(call block_rules,cme_engine,$(DIFFWTD_ENGINE),$(DIFFWTD_ENGINE_RTL),,$(ENGINE_FUNC_SDC) $(ENGINE_SHIFT_SDC)))
+$(eval $(call stage_rule,cme_engine,$(DIFFWTD_ENGINE),9_cts,$(DIFFWTD_ENGINE)/8_place.odb,flow/cme_engine/clock.tcl,$(ENGINE_FUNC_SDC) $(ENGINE_SHIFT_SDC)))
+$(eval $(call stage_rule,cme_engine,$(DIFFWTD_ENGINE),10_eco,$(DIFFWTD_ENGINE)/9_cts.odb,flow/cme_engine/eco.tcl,$(ENGINE_FUNC_SDC) $(ENGINE_SHIFT_SDC)))
+$(eval $(call stage_rule,cme_engine,$(DIFFWTD_ENGINE),11_route,$(DIFFWTD_ENGINE)/10_eco.odb,flow/lib/route.tcl,$(ENGINE_FUNC_SDC) $(ENGINE_SHIFT_SDC)))
+$(eval $(call finish_rules,cme_engine,$(DIFFWTD_ENGINE),$(ENGINE_FUNC_SDC) $(ENGINE_SHIFT_SDC),,,fakeram_.*))
+$(eval $(call views_rule,cme_engine,$(DIFFWTD_ENGINE),$(ENGINE_FUNC_SDC)))
 
 $(DIFFWTD_ENGINE)/stamps/synth $(DIFFWTD_TOP)/stamps/synth: $(DIFFWTD)/rtl.done
 
+.PHONY: diffwtd-engine-gds diffwtd-engine-abstract diffwtd-engine
+
 diffwtd-engine-synth: $(DIFFWTD_ENGINE)/1_synth.v
+diffwtd-engine-gds: $(DIFFWTD_ENGINE)/final.gds
+diffwtd-engine-abstract: $(DIFFWTD_ENGINE_VIEWS)/cme_engine.lef
+diffwtd-engine: diffwtd-engine-gds diffwtd-engine-abstract
+
+# The final drop's top reads the final drop's engine views
+$(eval $(call synth_rule,cme_top,$(DIFFWTD_TOP),$(DIFFWTD_TOP_RTL),cme_engine))
+
 diffwtd-top-synth: $(DIFFWTD_TOP)/1_synth.v
 diffwtd-synth: diffwtd-engine-synth diffwtd-top-synth
 
