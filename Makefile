@@ -398,48 +398,56 @@ HANDOFF := $(BUILD)/handoff
 # Each mode's SDC is written out with its reference register fixed, so that
 # it reads without the sign-off's sdc.tcl, and must then time the hand-off
 # netlist exactly as the source SDC does. One that fails is removed.
-# $(call handoff_sdc,design,build folder,mode,sdc file,step)
+# $(call handoff_sdc,design,build folder,mode,sdc file,step,hand-off folder,macro views key)
 define handoff_sdc
 	@echo "Running the $(5) step of the $(3) SDC of $(1), log in $(2)/logs/handoff_$(3)_$(5).log"
 	@mkdir -p $(2)/logs
-	@HANDOFF_STEP=$(5) MODE=$(3) SDC=$(4) HANDOFF_DIR=$(HANDOFF)/$(1) BLOCK_BUILD=$(2) DESIGN=$(1) \
-	  MACRO_LEFS='$(MACRO_LEFS_$(1))' MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(1))' \
-	  MACRO_LIBS_typical='$(MACRO_LIBS_typical_$(1))' MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(1))' \
+	@HANDOFF_STEP=$(5) MODE=$(3) SDC=$(4) HANDOFF_DIR=$(6) BLOCK_BUILD=$(2) DESIGN=$(1) \
+	  MACRO_LEFS='$(MACRO_LEFS_$(7))' MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(7))' \
+	  MACRO_LIBS_typical='$(MACRO_LIBS_typical_$(7))' MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(7))' \
 	  $(OPENROAD) -exit -no_init -no_splash flow/lib/handoff_sdc.tcl > $(2)/logs/handoff_$(3)_$(5).log 2>&1 \
-	  || { tail -30 $(2)/logs/handoff_$(3)_$(5).log; rm -f $(HANDOFF)/$(1)/$(1)_$(3).sdc; exit 1; }
+	  || { tail -30 $(2)/logs/handoff_$(3)_$(5).log; rm -f $(6)/$(1)_$(3).sdc; exit 1; }
 	@grep -E "^(Port delays|[0-9]+ of [0-9]+ pins|PASS|FAIL)" $(2)/logs/handoff_$(3)_$(5).log || true
 endef
 
-# $(call handoff_rule,design,build folder,func sdc,shift sdc)
+# $(call handoff_rule,design,build folder,func sdc,shift sdc,hand-off folder,macro views key)
 define handoff_rule
-$(HANDOFF)/$(1)/stamp: $(2)/final.gds $(2)/views/$(1).lef $(2)/final.v $(2)/final.def $(2)/final.spef \
+$(5)/stamp: $(2)/final.gds $(2)/views/$(1).lef $(2)/final.v $(2)/final.def $(2)/final.spef \
   floorplan/$(1).pins floorplan/$(1).outline flow/lib/handoff_sdc.tcl flow/lib/common.tcl flow/lib/platform.tcl \
   $(3) $(4) $(wildcard constraints/$(1).*.sdc)
-	@rm -rf $(HANDOFF)/$(1)
-	@mkdir -p $(HANDOFF)/$(1)/constraints
-	@cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	@cp $(2)/views/$(1).lef $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	@cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
-	@cp $(2)/final.odb $(HANDOFF)/$(1)/$(1).odb
-	@cp $(2)/final.def $(HANDOFF)/$(1)/$(1).def
-	@cp floorplan/$(1).pins floorplan/$(1).outline $(HANDOFF)/$(1)/
-	@cp $(2)/final.spef $(HANDOFF)/$(1)/$(1).spef
-	@for corner in $(CORNERS); do cp $(2)/final.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; done
-	@cp $(wildcard constraints/$(1).*.sdc) $(HANDOFF)/$(1)/constraints/
-	$(call handoff_sdc,$(1),$(2),func,$(3),write)
-	$(call handoff_sdc,$(1),$(2),func,$(HANDOFF)/$(1)/$(1)_func.sdc,check)
-	$(call handoff_sdc,$(1),$(2),shift,$(4),write)
-	$(call handoff_sdc,$(1),$(2),shift,$(HANDOFF)/$(1)/$(1)_shift.sdc,check)
+	@rm -rf $(5)
+	@mkdir -p $(5)/constraints
+	@cp $(2)/final.gds $(5)/$(1).gds
+	@cp $(2)/views/$(1).lef $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib) $(5)/
+	@cp $(2)/final.v $(5)/$(1).v
+	@cp $(2)/final.odb $(5)/$(1).odb
+	@cp $(2)/final.def $(5)/$(1).def
+	@cp floorplan/$(1).pins floorplan/$(1).outline $(5)/
+	@cp $(2)/final.spef $(5)/$(1).spef
+	@for corner in $(CORNERS); do cp $(2)/final.spef $(5)/$(1)_$$$$corner.spef; done
+	@cp $(wildcard constraints/$(1).*.sdc) $(5)/constraints/
+	$(call handoff_sdc,$(1),$(2),func,$(3),write,$(5),$(6))
+	$(call handoff_sdc,$(1),$(2),func,$(5)/$(1)_func.sdc,check,$(5),$(6))
+	$(call handoff_sdc,$(1),$(2),shift,$(4),write,$(5),$(6))
+	$(call handoff_sdc,$(1),$(2),shift,$(5)/$(1)_shift.sdc,check,$(5),$(6))
 	@touch $$@
-	@echo "Hand-off views of $(1) in $(HANDOFF)/$(1)"
+	@echo "Hand-off views of $(1) in $(5)"
 endef
 
-$(eval $(call handoff_rule,cme_engine,$(ENGINE),$(ENGINE_FUNC_SDC),$(ENGINE_SHIFT_SDC)))
-$(eval $(call handoff_rule,cme_top,$(TOP),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC)))
+$(eval $(call handoff_rule,cme_engine,$(ENGINE),$(ENGINE_FUNC_SDC),$(ENGINE_SHIFT_SDC),$(HANDOFF)/cme_engine,cme_engine))
+$(eval $(call handoff_rule,cme_top,$(TOP),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC),$(HANDOFF)/cme_top,cme_top))
 
-.PHONY: handoff engine-handoff top-handoff signoff
+# The final drop's views go in a folder of their own, and its top is timed
+# with the final drop's engine
+MACRO_LIBS_slow_cme_top_diffwtd := $(DIFFWTD_ENGINE_VIEWS)/cme_engine_slow.lib
+MACRO_LIBS_typical_cme_top_diffwtd := $(DIFFWTD_ENGINE_VIEWS)/cme_engine_typical.lib
+MACRO_LIBS_fast_cme_top_diffwtd := $(DIFFWTD_ENGINE_VIEWS)/cme_engine_fast.lib
+$(eval $(call handoff_rule,cme_engine,$(DIFFWTD_ENGINE),$(ENGINE_FUNC_SDC),$(ENGINE_SHIFT_SDC),$(HANDOFF)/diffwtd/cme_engine,cme_engine))
+
+.PHONY: handoff engine-handoff top-handoff diffwtd-engine-handoff signoff
 engine-handoff: $(HANDOFF)/cme_engine/stamp
 top-handoff: $(HANDOFF)/cme_top/stamp
+diffwtd-engine-handoff: $(HANDOFF)/diffwtd/cme_engine/stamp
 handoff: engine-handoff top-handoff
 
 # The project's own checks, run by make signoff after the command
