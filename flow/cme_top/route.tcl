@@ -94,12 +94,14 @@ report_stage_timing 11_route.hold
 # them without the repairs
 write_db $block_build/11_route.global.odb
 
-# Route in detail, within the layers set above. Each iteration writes its
-# violations with their places to a report of its own, since the top's
-# first iterations have left over 16,000 violations, nearly all on M2 to
-# M4, whose places the final report no longer shows (run record Fifth pass)
-detailed_route -output_drc $report_dir/11_route.drc.rpt -drc_report_iter_step 1 -verbose 1 \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+# Route in detail up to M7, also where the global router had M8. The
+# router takes its layers from set_routing_layers and stops on its own
+# layer options (DRT-0509). Each iteration writes its violations with their
+# places to a report of its own, since the top's first iterations have left
+# over 16,000 violations, nearly all on M2 to M4, whose places the final
+# report no longer shows (run record Fifth pass).
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $report_dir/11_route.drc.rpt -drc_report_iter_step 1 -verbose 1
 connect_supplies
 
 save_stage 11_route
