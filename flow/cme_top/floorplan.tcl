@@ -86,4 +86,23 @@ puts [format "Die %.3f x %.3f um" [expr {[[$block getDieArea] dx] / double($dbu)
 
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
+# Remove the rows beside the north row of engines. Nets to the south row
+# cross the north engines on M7 and drop to the south engines' pins in the
+# middle channel, so no repeater may stand in the north side channels, where
+# the global router would send their wires down on M2 to M6.
+if {$keep_north_channels_free} {
+  set north_bottom [expr {[$north_west yMin] - round($macro_halo_y * $dbu)}]
+  set north_top [expr {[$north_west yMax] + round($macro_halo_y * $dbu)}]
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $north_bottom && [$box yMax] <= $north_top} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  puts [format "Removed %d rows beside the north engines, from %.3f to %.3f um" $removed \
+    [expr {$north_bottom / double($dbu)}] [expr {$north_top / double($dbu)}]]
+}
+
 save_stage 3_floorplan

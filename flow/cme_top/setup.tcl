@@ -22,7 +22,8 @@ set macro_halo_y 1.08
 
 # Routing and power layers
 set signal_layers M2-M7
-set route_over_engines 0
+set route_over_engines 1
+set keep_north_channels_free 1
 set global_signal_layers M2-M8
 set global_only_layer M8
 set clock_layers M4-M7
