@@ -1,0 +1,88 @@
+Sixth pass
+==========
+
+This pass builds the top with the RTL of 17f311b (fill intake control on
+the free clock), takes the nets to the south row of engines across the
+north row on M7 as the plan has them, repairs the engine's last misses on
+its routed database, and builds the final drop's engine. Figures come from
+the flow's logs and reports unless a ``signoff run`` is named.
+
+Committed flow's top, to the global routes
+------------------------------------------
+
+``make top-gds top-abstract`` (eight threads, files of 0e48003, engine of
+f638a92) rebuilt the top from synthesis (16,521 cells) and ended at the
+detailed route with::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The layer options had been added to the route stage after the fifth pass's
+top had started, so no build had run them. The stage now sets the layers
+with ``set_routing_layers`` ahead of the detailed route (424e23c). Its global
+routes were read before the rerun:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, slow corner setup WNS
+     - committed flow (0e48003)
+     - north channels free of rows, M8 setting on (ce4aef3)
+   * - ``8_place``
+     - +13.0
+     - +33.1
+   * - ``10_eco``
+     - +35.3
+     - +41.2
+   * - first global routes
+     - -77.1
+     - -70.8
+   * - after the slew repair
+     - -72.8
+     - -71.0
+   * - after the skew repair
+     - -3.9
+     - +6.4
+   * - after the hold repair, setup / hold slow / hold fast
+     - -3.2 / +17.6 / +6.0
+     - +6.4 / +20.7 / +6.1
+   * - pins over the transition limit after the repairs
+     - 20, worst 613.3 ps (``output7438/A``)
+     - 3, worst 370.0 ps (``wire13827/A``)
+   * - M7 demand on the global routes
+     - 7,018 of 619,238 (1.13%)
+     - 147,395 of 1,544,228 (9.54%)
+   * - M3 / M5 demand
+     - 257,262 / 117,453
+     - 164,617 / 53,722
+   * - congestion iterations
+     - 9
+     - 5
+   * - cells and taps
+     - 38,769, 4,339.1 um2
+     - 33,566, 4,007.8 um2
+
+Routing to the south row over the north engines
+-----------------------------------------------
+
+The fifth pass showed that the global router blocks M7 over the engines
+unless it is given M8, and that with M8 the repairs then placed their
+buffers in the north channels, against routes that crossed the engines.
+The floorplan stage now removes every row beside the north engines (2,310
+row segments from 137.16 to 261.90 um, in the side channels and the edge
+margins of the north row), so that no repeater can stand there, and the
+route stage gives the global router M8 at no capacity (``route_over_engines``
+on, ``keep_north_channels_free`` on). The north engines' pins are all on
+their north edges, facing the strip, so the north side channels carried
+only the south row's nets. The south engines' pins face the middle channel,
+where the nets now come down.
+
+The trial ran ``3_floorplan`` to the end of the route stage's hold repair
+on four threads (11:02 to 11:30) from the new top's ``2_scan`` and the
+engine views of f638a92. On the global routes the nets to the south row
+crossed the north row on M7: M7 carried 147,395 of demand against 7,018, M3
+to M6 lost a third of theirs, repair placed 1,408 buffers (1,306 in the
+committed flow) and the block ended with 5,203 fewer cells. Setup after
+the skew repair is +6.4 ps against -3.9 ps, and the slew misses left on the
+global routes fell from 20 (worst 613.3 ps on the south engines' scan and
+output nets) to 3 (worst 370.0 ps). The change is merged (4ef5335), and the
+trial's databases are the pass's top.
