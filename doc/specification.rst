@@ -527,11 +527,15 @@ row.
 
 The north row of engines meets the strip directly. The south row is reached
 on M7 across the north row, with vias down in the channel between the rows.
-Global placement keeps the top's own logic in the strip, and only repeaters,
-tie cells and clock buffers are placed in the channels. The clock reaches
-the south row's clock pins along a spine in the channel between the rows,
-which is fed down the middle channel, because a wire across a north engine
-can take no repeater.
+Global placement keeps the top's own logic in the strip. The channels beside
+the north row have no cell rows, so that no repeater stands there and the
+global router takes the south row's nets over the north engines. The
+global router is given M8 at no capacity for this, since it otherwise
+blocks M7 over every macro that obstructs M6. Repeaters, tie cells and
+clock buffers of the south row are placed in the channel between the rows.
+The clock reaches the south row's clock pins along a spine in that channel,
+which is fed from the strip down the middle channel by one unbuffered wire
+of about 130 um.
 The top's pin sides are fill on the west, candidates, ring, clocks, resets and
 test control on the north, results on the east, and the scan chains on the
 south.
