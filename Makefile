@@ -63,7 +63,8 @@ define openroad_stage
 	@mkdir -p $(1)/logs
 	@echo "Running $(notdir $(3)) for $(2), log in $(1)/logs/$(4).log"
 	@BLOCK_BUILD=$(1) DESIGN=$(2) FUNC_SDC=$(5) SHIFT_SDC=$(6) CHECK_SDC=$(7) \
-	  MACRO_LEFS='$(MACRO_LEFS_$(2))' MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(2))' MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(2))' \
+	  MACRO_LEFS='$(MACRO_LEFS_$(notdir $(1)))' MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(notdir $(1)))' \
+	  MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(notdir $(1)))' \
 	  $(OPENROAD) -exit -no_init -no_splash $(3) > $(1)/logs/$(4).log 2>&1 \
 	  || { tail -20 $(1)/logs/$(4).log; exit 1; }
 endef
@@ -122,8 +123,8 @@ $(2)/stamps/$(3).spef: $(2)/$(3).odb FORCE
 
 $(2)/$(3).spef: $(2)/stamps/$(3).spef
 	@echo "Extracting $(3) of $(1), log in $(2)/logs/$(3)_extract.log"
-	@STAGE=$(3) BLOCK_BUILD=$(2) DESIGN=$(1) MACRO_LEFS='$(MACRO_LEFS_$(1))' \
-	  MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(1))' MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(1))' \
+	@STAGE=$(3) BLOCK_BUILD=$(2) DESIGN=$(1) MACRO_LEFS='$(MACRO_LEFS_$(notdir $(2)))' \
+	  MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(notdir $(2)))' MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(notdir $(2)))' \
 	  $(OPENROAD) -exit -no_init -no_splash flow/lib/extract.tcl > $(2)/logs/$(3)_extract.log 2>&1 \
 	  || { tail -20 $(2)/logs/$(3)_extract.log; exit 1; }
 endef
@@ -198,8 +199,8 @@ $(2)/views/$(1).lef: $(2)/stamps/abstract
 	@for corner in $(CORNERS); do \
 	  echo "Writing the $$$$corner view of $(1) from $(ABSTRACT_STAGE)"; \
 	  CORNER=$$$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) BLOCK_BUILD=$(2) DESIGN=$(1) FUNC_SDC=$(3) SHIFT_SDC=$(3) \
-	    MACRO_LEFS='$(MACRO_LEFS_$(1))' MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(1))' \
-	    MACRO_LIBS_typical='$(MACRO_LIBS_typical_$(1))' MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(1))' \
+	    MACRO_LEFS='$(MACRO_LEFS_$(notdir $(2)))' MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(notdir $(2)))' \
+	    MACRO_LIBS_typical='$(MACRO_LIBS_typical_$(notdir $(2)))' MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(notdir $(2)))' \
 	    $(OPENROAD) -exit -no_init -no_splash flow/lib/abstract.tcl > $(2)/logs/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 $(2)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
@@ -332,6 +333,9 @@ DIFFWTD_ENGINE_VIEWS := $(DIFFWTD_ENGINE)/views
 DIFFWTD_TOP_VIEWS := $(DIFFWTD_ENGINE_VIEWS)/cme_engine.lef $(DIFFWTD_ENGINE_VIEWS)/cme_engine_slow.lib \
   $(DIFFWTD_ENGINE_VIEWS)/cme_engine_fast.lib
 MACRO_LEFS_cme_top_diffwtd := $(DIFFWTD_ENGINE_VIEWS)/cme_engine.lef
+MACRO_LIBS_slow_cme_top_diffwtd := $(DIFFWTD_ENGINE_VIEWS)/cme_engine_slow.lib
+MACRO_LIBS_typical_cme_top_diffwtd := $(DIFFWTD_ENGINE_VIEWS)/cme_engine_typical.lib
+MACRO_LIBS_fast_cme_top_diffwtd := $(DIFFWTD_ENGINE_VIEWS)/cme_engine_fast.lib
 
 $(eval $(call block_rules,cme_engine,$(DIFFWTD_ENGINE),$(DIFFWTD_ENGINE_RTL),,$(ENGINE_FUNC_SDC) $(ENGINE_SHIFT_SDC)))
 $(eval $(call stage_rule,cme_engine,$(DIFFWTD_ENGINE),9_cts,$(DIFFWTD_ENGINE)/8_place.odb,flow/cme_engine/clock.tcl,$(ENGINE_FUNC_SDC) $(ENGINE_SHIFT_SDC)))
@@ -350,10 +354,22 @@ diffwtd-engine-abstract: $(DIFFWTD_ENGINE_VIEWS)/cme_engine.lef
 diffwtd-engine: diffwtd-engine-gds diffwtd-engine-abstract
 
 # The final drop's top reads the final drop's engine views
-$(eval $(call synth_rule,cme_top,$(DIFFWTD_TOP),$(DIFFWTD_TOP_RTL),cme_engine))
+$(eval $(call block_rules,cme_top,$(DIFFWTD_TOP),$(DIFFWTD_TOP_RTL),cme_engine,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(DIFFWTD_TOP_VIEWS) flow/cme_top/strip.tcl))
+$(eval $(call stage_rule,cme_top,$(DIFFWTD_TOP),9_cts,$(DIFFWTD_TOP)/8_place.odb,flow/cme_top/clock.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(DIFFWTD_TOP_VIEWS)))
+$(eval $(call stage_rule,cme_top,$(DIFFWTD_TOP),10_eco,$(DIFFWTD_TOP)/9_cts.odb,flow/cme_top/eco.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(DIFFWTD_TOP_VIEWS) flow/cme_top/clock_skew.tcl))
+$(eval $(call stage_rule,cme_top,$(DIFFWTD_TOP),11_route,$(DIFFWTD_TOP)/10_eco.odb,flow/cme_top/route.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(DIFFWTD_TOP_VIEWS) flow/cme_top/clock_skew.tcl))
+$(eval $(call finish_rules,cme_top,$(DIFFWTD_TOP),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(DIFFWTD_TOP_VIEWS),$(DIFFWTD_ENGINE)/final.gds,fakeram_.*))
+$(eval $(call views_rule,cme_top,$(DIFFWTD_TOP),$(TOP_FUNC_SDC)))
+
+.PHONY: diffwtd-top-eco diffwtd-top-gds diffwtd-top-abstract diffwtd-top diffwtd
 
 diffwtd-top-synth: $(DIFFWTD_TOP)/1_synth.v
+diffwtd-top-eco: $(DIFFWTD_TOP)/10_eco.odb
+diffwtd-top-gds: $(DIFFWTD_TOP)/final.gds
+diffwtd-top-abstract: $(DIFFWTD_TOP)/views/cme_top.lef
+diffwtd-top: diffwtd-top-gds diffwtd-top-abstract
 diffwtd-synth: diffwtd-engine-synth diffwtd-top-synth
+diffwtd: diffwtd-engine diffwtd-top
 
 # The final drop's benches are tb/ with eco/diffwtd_bench.patch applied, in a
 # copy beside the patched RTL, and the patch must apply as exactly as the
@@ -439,15 +455,15 @@ $(eval $(call handoff_rule,cme_top,$(TOP),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC),$(HAN
 
 # The final drop's views go in a folder of their own, and its top is timed
 # with the final drop's engine
-MACRO_LIBS_slow_cme_top_diffwtd := $(DIFFWTD_ENGINE_VIEWS)/cme_engine_slow.lib
-MACRO_LIBS_typical_cme_top_diffwtd := $(DIFFWTD_ENGINE_VIEWS)/cme_engine_typical.lib
-MACRO_LIBS_fast_cme_top_diffwtd := $(DIFFWTD_ENGINE_VIEWS)/cme_engine_fast.lib
 $(eval $(call handoff_rule,cme_engine,$(DIFFWTD_ENGINE),$(ENGINE_FUNC_SDC),$(ENGINE_SHIFT_SDC),$(HANDOFF)/diffwtd/cme_engine,cme_engine))
+$(eval $(call handoff_rule,cme_top,$(DIFFWTD_TOP),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC),$(HANDOFF)/diffwtd/cme_top,cme_top_diffwtd))
 
-.PHONY: handoff engine-handoff top-handoff diffwtd-engine-handoff signoff
+.PHONY: handoff engine-handoff top-handoff diffwtd-engine-handoff diffwtd-top-handoff diffwtd-handoff signoff
 engine-handoff: $(HANDOFF)/cme_engine/stamp
 top-handoff: $(HANDOFF)/cme_top/stamp
 diffwtd-engine-handoff: $(HANDOFF)/diffwtd/cme_engine/stamp
+diffwtd-top-handoff: $(HANDOFF)/diffwtd/cme_top/stamp
+diffwtd-handoff: diffwtd-engine-handoff diffwtd-top-handoff
 handoff: engine-handoff top-handoff
 
 # The project's own checks, run by make signoff after the command
