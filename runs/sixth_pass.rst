@@ -86,3 +86,32 @@ the skew repair is +6.4 ps against -3.9 ps, and the slew misses left on the
 global routes fell from 20 (worst 613.3 ps on the south engines' scan and
 output nets) to 3 (worst 370.0 ps). The change is merged (4ef5335), and the
 trial's databases are the pass's top.
+
+Engine post-route repair
+------------------------
+
+The fourth pass's engine (files of f638a92) missed hold by 1.3 ps at the
+fast corner on one scan path and the transition limit on 15 loads of one
+76-load net (``place1121``, 333 ps at the fast corner). The post-route
+stage (``flow/lib/route_eco.tcl``) reads the routed stage's own extraction
+at the slow, typical and fast corners in both modes::
+
+    fast     setup WNS    224.6 ps  TNS        0.0 ps  hold WNS     -1.3 ps  TNS       -1.3 ps
+    Split net1121 (76 loads, worst 333.1 ps, driver 81.2 ps, limit 320.0 ps) into 2 groups
+    [INFO RSZ-0046] Found 5 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+
+It split the net into two groups of 38 loads, each on a BUFx5, and added
+five hold buffers to a margin of 8 ps (7 cells added or changed, cell area
+5,308.1 to 5,308.5 um2). The fifth pass's version of the stage routed only
+the changed nets in the router's first iteration and left 6 LVS shorts and
+44 router shorts, because the router, reading the clean route back from
+the database, sees 686 markers among old wires and rips them up die-wide
+in its later iterations. The stage now drops the wires of every net and
+routes the whole engine again from the kept global routes. That route took
+8,528 s on four threads (iterations 7,776, 1,029, 583, 24, 2, 2 and 0
+violations) and ended without a router marker. The stage ran in a folder of
+its own from the engine's ``11_route`` and its extraction; its database was
+then taken into the build folder under the stamp that make writes for it,
+and ``make engine-gds engine-abstract`` ran the final stage, extraction,
+GDS and views from it.
