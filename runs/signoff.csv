@@ -1,18 +1,18 @@
 name,figure,value
 cme_engine,bench_pair_cycles,120
 cme_engine,bench_pair_latency,134
-cme_engine,cell_area_um2,5256.91
+cme_engine,cell_area_um2,5257.3
 cme_engine,core_area_um2,13027.5
 cme_engine,die_area_um2,13768.2
 cme_engine,excepted_endpoints,0
 cme_engine,exceptions,4
-cme_engine,hold_slack_ns,-0.001313
+cme_engine,hold_slack_ns,0.008221
 cme_engine,period_ns,0.909
-cme_engine,power_mw,23.3298
-cme_engine,setup_slack_ns,0.022072
+cme_engine,power_mw,23.3261
+cme_engine,setup_slack_ns,0.027814
 cme_engine,synth_cells,34845
 cme_engine,timed_endpoints,21358
-cme_engine,wire_length_um,187318
+cme_engine,wire_length_um,187391
 cme_top,bench_block_cycles,1909
 cme_top,bench_full_end_ns,14215
 cme_top,bench_full_start_ns,324

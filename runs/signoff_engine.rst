@@ -117,3 +117,29 @@ setup +22.1 ps (was +23.7), 5,256.9 um2 of cells (was 5,198.4), 23.33 mW,
 slew repair with its 10% margin had passed it. The figures are in
 ``runs/signoff.csv``.
 
+
+Sixth pass: engine with the post-route repair
+---------------------------------------------
+
+``signoff run signoff/cme_engine.toml -j 4 --record`` ran on the fourth
+pass's engine (files of f638a92) after the post-route stage of 35dedf1 had
+split ``place1121``'s net, added five hold buffers and routed every net
+again (run record Sixth pass). It is the first sign-off of either level to
+pass::
+
+    PASS  electrical   14 of 14 items passed, 279 s
+    PASS  slack        37 of 37 items passed, 280 s
+    PASS  clocks       10 of 10 items passed, 1119 s
+    PASS  drc          3 of 3 items passed, 1281 s
+    SIGNOFF PASS cme_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold is +8.2 ps at the fast corner (was -1.3 ps), on
+``u_pair_ctrl.g_slot[0].phase_x[0]_reg`` to ``record_phase_x[0]_reg``, and
++30.7 ps at the slow corner. Setup is +27.8 ps (was +22.1 ps), the worst
+transition 265.6 ps at the slow corner (was 333.1 ps at the fast corner),
+the worst port register skew 40.1 ps against 45.45 ps. Cell area is 5,257.3
+um2, power 23.33 mW, wire 187,391 um. The slack and electrical rows were
+removed from ``signoff/pending`` before this run; a first run with them in
+place failed only on "nothing fails under the pending row". The items are
+in ``runs/reports/cme_engine_signoff_sixth_pass.txt`` and the figures in
+``runs/signoff.csv``.
