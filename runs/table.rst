@@ -310,6 +310,61 @@ the macros.
      - not run
      - not measured
      - strip and channels
+   * - top sixth pass, committed flow
+     - ``0e48003``
+     - top
+     - global route; detailed route stopped at DRT-0509
+     - -3.2 (after hold repair)
+     - -7.1
+     - +17.6 / +6.0
+     - 0
+     - not run
+     - 4,339.1
+     - 14.7%
+   * - top sixth pass, north channels free of rows, M8 setting
+     - ``ce4aef3`` (merged as ``4ef5335``), four threads to the global routes, eight in detailed routing
+     - top
+     - detailed route (see run record Sixth pass)
+     - +6.4 (after hold repair)
+     - 0
+     - +20.7 / +6.1
+     - 0
+     - 12,708 after the first iteration, 25 from the sixth
+     - 4,007.8
+     - 13.6%
+   * - top trial, M2 to M7 stacks two cuts wide
+     - ``top-narrow-stacks`` branch, four threads
+     - top
+     - global route; detailed route stopped for memory
+     - +7.5 (after hold repair)
+     - 0
+     - +21.2 / +5.9
+     - 0
+     - not reached
+     - not measured
+     - strip and channels
+   * - engine sixth pass, post-route repair
+     - fourth pass's ``11_route`` (f638a92), stage of ``f9cc458``, four threads
+     - engine
+     - full detailed route again, final, sign-off
+     - +27.8 (sign-off)
+     - 0
+     - +30.7 / +8.2 (sign-off)
+     - 0
+     - 0 (router); sign-off drc pass
+     - 5,257.3 (sign-off)
+     - 51.9% (flow)
+   * - final drop engine
+     - ``04ca6b5`` and earlier Makefile, four threads
+     - engine
+     - final and views, without the post-route repair
+     - see run record Sixth pass
+     - see run record Sixth pass
+     - see run record Sixth pass
+     - 0
+     - 0 (router)
+     - 5,116.9 placed
+     - 50.1% placed
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the
