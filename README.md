@@ -15,32 +15,35 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the fifth pass of the first stepping (run records Third pass,
-Fourth pass and Fifth pass). The design is **not signed off**. The latest
-whole `signoff run` of each level ended OPEN: the engine of the fourth pass
-with 26 checks passed (hold -1.3 ps on one scan path, and 15 pins over the
-transition limit at the fast corner), and the top of the third pass with 24
-passed and `slack`, `clocks`, `electrical` and `levels` open (setup -57.0 ps,
-hold -9.1 ps, port skew 64.6 ps, clock pin slew 114.9 ps, 343 pins over the
-transition limit). DRC, LVS, IR drop, equivalence and crossings pass at both
-levels. Every open item stands in `signoff/pending` with its figure and
-cause.
+This is the sixth pass of the first stepping (run records Fourth pass,
+Fifth pass and Sixth pass). The engine is **signed off**: `signoff run
+signoff/cme_engine.toml` gave SIGNOFF PASS with 28 checks passed on the
+fourth pass's engine after its post-route stage (hold +8.2 ps at the fast
+corner, setup +27.8 ps, worst transition 265.6 ps; run record Engine
+sign-off, section Sixth pass). The design as a whole is **not signed off**:
+the top's latest whole `signoff run` is the third pass's, which ended OPEN
+on `slack`, `clocks`, `electrical` and `levels` (setup -57.0 ps, hold
+-9.1 ps, port skew 64.6 ps, clock pin slew 114.9 ps, 343 pins over the
+transition limit). Every open item stands in `signoff/pending` with its
+figure and cause.
 
-The fifth pass found why no build reached the south row of engines on M7 as
-planned: the global router blocks the top routing layer over every macro
-that obstructs the layer below it, so it sent every such net down the 10 um
-channels. Giving the global router M8 at no capacity lifts the block, but
-with the repeaters that placement puts in the channels it made the global
-routes worse (-173.5 ps against -15.6 ps after the skew repair), so it is a
-switch of the route stage that is off. The top of the committed flow (files
-of c2e2489) was being routed in detail when this was written. The strip's
-floorplan by data flow is a script, off by default, since its trial cost 70
-to 85 ps of placed setup.
+The sixth pass takes the nets to the south row of engines across the north
+row on M7, as planned: the rows beside the north engines are removed and
+the global router is given M8 at no capacity. On the global routes M7 then
+carries 147,395 of demand against 7,018, setup after the repairs is +6.4 ps
+against -3.2 ps and the slew misses fall from 20 (worst 613 ps) to 3 (worst
+370 ps). The top built so was in detailed routing when this was written;
+its violations after the first iterations lie in the strip, most of them at
+the M2-to-M7 via stacks under the M7 straps. The strip's floorplan by data
+flow is a script, off by default, since its trial cost 70 to 85 ps of
+placed setup.
 
 The final drop (COMPOUND_DIFFWTD) is specified, modelled and written as a
 patch of the RTL and the benches (`eco/`). Its function checks pass at both
-levels in CI (`signoff/cme_engine_diffwtd.toml`, `signoff/cme_top_diffwtd.toml`);
-its layout has not been built.
+levels in CI (`signoff/cme_engine_diffwtd.toml`, `signoff/cme_top_diffwtd.toml`).
+Its engine is built to GDS by `make diffwtd-engine` in the first stepping's
+outline and pins (53.4% utilization after routing, 0 router violations);
+its top has not been built.
 
 ![Routed top level](runs/images/cme_top_route.png)
 
@@ -54,14 +57,15 @@ its layout has not been built.
 | Block time | about 1,900 cycles | 1,909 cycles (`bench_block_cycles`) | top bench, dfdc960 |
 | Engine cells | about 35,000 (corrected plan) | 34,845 at synthesis, `PIXELS = 2` | engine sign-off run, files of f638a92 |
 | Top cells, own logic | about 16,000 (corrected plan) | 16,474 at synthesis, engines excluded | `make top-synth`, 441e197 |
-| Engine setup slack, sign-off, slow corner | met | +22.1 ps | engine sign-off run, files of f638a92 |
-| Engine hold slack, sign-off | met | -1.3 ps at the fast corner on one scan path (open) | engine sign-off run, files of f638a92 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/cme_engine.toml --record`, sixth pass, post-route stage of 35dedf1 on files of f638a92 |
+| Engine setup slack, sign-off, slow corner | met | +27.8 ps | same run |
+| Engine hold slack, sign-off | met | +8.2 ps at the fast corner, +30.7 ps at the slow corner | same run |
 | Engine standard-cell utilization | 51% | 51.37% routed (cells and taps), 51.9% in the fourth pass's flow log | `scripts/check_final.py`, files of 1706672 |
 | Engine outline | rectangular | 112.32 um by 122.58 um (core 110.16 um by 118.26 um) | engine floorplan, files of 8153cae |
-| Engine IR drop | at most 1% | pass, fed at the top's 154 VDD and 132 VSS M7 crossings | engine sign-off run, files of f638a92 |
-| Engine power, typical corner | | 23.3 mW | engine sign-off run, files of f638a92 |
-| Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off run, files of f638a92 |
-| Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins pass; 15 pins up to 333 ps at the fast corner on one net (open) | engine sign-off run, files of f638a92 |
+| Engine IR drop | at most 1% | pass, fed at the top's 154 VDD and 132 VSS M7 crossings | engine sign-off, sixth pass |
+| Engine power, typical corner | | 23.3 mW | same run |
+| Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off, sixth pass |
+| Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 27.1 ps; all pins up to 265.6 ps | same run |
 | Channels between engines | at most 12 um | 10.32 um across, 10.09 um between the rows | top floorplan log, files of 925814a |
 | Top setup and hold at sign-off | met | setup -57.0 ps (slow, shared engine reset register to `u_engine_7`), hold -9.1 ps (fast, 18 endpoints at the result outputs) (open) | top sign-off run, files of b01f6fd |
 | Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 114.9 ps (typical, 18 of 4,209), 343 pins up to 496 ps (open) | top sign-off run, files of b01f6fd |
@@ -92,9 +96,9 @@ pass). The fifth pass runs the fill intake's control registers on the free
 clock at 17f311b, since their gate's enable missed setup by 129.9 ps in the
 strip floorplan's trial (run record Fifth pass).
 
-Open at this pass (each in `signoff/pending` with its figure): the engine's
-hold on one scan path (-1.3 ps) and its transition miss on one net, and the top's setup, hold, port skew, clock
-pin slew and transition misses of the third pass. The engine's 34,845 cells
+Open at this pass (each in `signoff/pending` with its figure): the top's
+setup, hold, port skew, clock pin slew and transition misses of the third
+pass, until the sixth pass's top has a whole sign-off. The engine's 34,845 cells
 at `PIXELS = 2` stand as the corrected planned size, about 35,000 an engine
 and 296,000 in all (see `runs/engine_sizing.rst`).
 
@@ -130,6 +134,9 @@ copied into the repository.
     make engine-abstract   # engine LEF and Liberty, one corner per session
     make engine-feed-points # engine IR sources from the top's M7 straps, into signoff/cme_engine.toml
     make top-gds           # top level with the engine's final views
+    make diffwtd-engine    # the final drop's engine in the same outline and pins, to GDS and views
+    make diffwtd-top       # the final drop's top with that engine's views
+    make diffwtd-handoff   # the final drop's hand-off views, in build/handoff/diffwtd
     make handoff           # GDS, LEF, Liberty and SPEF of each corner, netlist, routed database, standalone SDC of each mode, pin and outline files of both levels (first stepping)
     make signoff           # all of the above, signoff run on both levels, then the own checks
     make ci                # the landing checks
