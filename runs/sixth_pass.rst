@@ -115,3 +115,33 @@ its own from the engine's ``11_route`` and its extraction; its database was
 then taken into the build folder under the stamp that make writes for it,
 and ``make engine-gds engine-abstract`` ran the final stage, extraction,
 GDS and views from it.
+
+Final drop's engine
+-------------------
+
+``make diffwtd-engine THREADS=4`` built the final drop's engine (RTL with
+``eco/diffwtd_rtl.patch``) with the first stepping's engine scripts, outline
+and pin files, from synthesis (36,232 cells against 34,849) to views. It
+placed at 50.1% and routed at 53.4% of the core less the macros (5,457.8
+um2 of cells and taps), against the plan's figure of about 55%, and the
+detailed route ended without a violation after 1 h 59 min on four threads.
+Its post-route stage ran before the repair above was merged, so it kept
+the route as it stood. ``signoff run signoff/cme_engine_diffwtd.toml -j 4``
+then passed every check but ``record``, which asks for the configuration's
+first figures in ``runs/signoff.csv`` (a run with ``--record``)::
+
+    PASS  frozen       4 of 4 items passed, 200 s
+    PASS  electrical   13 of 13 items passed, 408 s
+    PASS  slack        36 of 36 items passed, 409 s
+    PASS  drc          3 of 3 items passed, 1127 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL cme_engine_diffwtd (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+``frozen`` found 0 changes of ports, pins, pin order and outline against
+the first stepping's routed engine. Setup is +45.0 ps at the slow corner,
+hold +0.8 ps at the fast corner (on a filter tap register), the worst
+transition 271.3 ps, the worst port register skew 31.2 ps, power 23.58 mW
+(first stepping 23.33 mW) and the pair latency 135 cycles. The flow's post-route
+stage has since been rerun on it (hold repair to 8 ps: 36 hold buffers, then
+the full reroute). The items are in
+``runs/reports/cme_engine_diffwtd_signoff_sixth_pass.txt``.
