@@ -10,6 +10,11 @@ config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.macro_resolution_mode = 1
 
+# Keep the power grid's wires on layers of their own, which are not drawn,
+# so that the signal routing stays visible
+config.special_routing_suffix = ".SPECIAL"
+config.special_routing_datatype = 5
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
@@ -25,6 +30,11 @@ for instance in top.each_inst():
     if box.width() * layout.dbu > 5.0 and box.height() * layout.dbu > 5.0:
         top.shapes(macros).insert(box)
 top.flatten(-1, True)
+outline = layout.find_layer(pya.LayerInfo("OUTLINE"))
+if outline is not None:
+    for shape in list(top.shapes(outline).each()):
+        if shape.bbox().width() * layout.dbu > 5.0 and shape.bbox().height() * layout.dbu > 5.0:
+            top.shapes(outline).erase(shape)
 
 # Keep cell outlines, pins and the upper metal, so the picture shows the
 # floorplan rather than every via
@@ -36,17 +46,23 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 index = view.show_layout(layout, False)
 view.clear_layers()
-for layer in layout.layer_indexes():
+
+# Insert the metal after the outlines and macros, since the view paints
+# later layers over earlier ones and the macros would hide the top's M7
+# crossing them
+order = ["OUTLINE", "MACRO", "M5", "M6", "M7", "M8", "M9"]
+layers = [layer for layer in layout.layer_indexes()
+          if layout.get_info(layer).name in colors and layout.get_info(layer).layer >= 0]
+layers.sort(key=lambda layer: order.index(layout.get_info(layer).name))
+for layer in layers:
     info = layout.get_info(layer)
     name = info.name
-    if name not in colors or info.layer < 0:
-        continue
     node = pya.LayerPropertiesNode()
     node.source = "%d/%d@%d" % (info.layer, info.datatype, index + 1)
     node.fill_color = colors[name]
     node.frame_color = colors[name]
-    node.dither_pattern = 0 if name in ("OUTLINE", "MACRO") else 1
-    node.width = 0
+    node.dither_pattern = 0
+    node.width = 1
     view.insert_layer(view.end_layers(), node)
 
 # Follow the die's aspect ratio
