@@ -145,3 +145,55 @@ transition 271.3 ps, the worst port register skew 31.2 ps, power 23.58 mW
 stage has since been rerun on it (hold repair to 8 ps: 36 hold buffers, then
 the full reroute). The items are in
 ``runs/reports/cme_engine_diffwtd_signoff_sixth_pass.txt``.
+
+Top detailed route
+------------------
+
+The detailed route ran on eight threads from the trial's global routes
+(``11_route.global.odb``), with the tail of the route stage (layers from
+``set_routing_layers``, a report of each iteration's violations). It ended
+clean after 16 iterations in 3 h 25 min (peak 26.5 GB), against the fifth
+pass's top, which had not finished after five and a half hours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - fifth pass (committed flow of c2e2489)
+     - sixth pass
+   * - first (0)
+     - 17,874 (38 min)
+     - 12,708 (45 min, machine shared)
+   * - second (1)
+     - 4,503 (75 min)
+     - 2,489 (59 min)
+   * - third to sixth
+     - 3,957, 928, 556, 476
+     - 1,891, 136, 37, 25
+   * - last
+     - 175 after about 5.5 h, stopped
+     - 0 at the 16th
+
+The violations were read by place from each iteration's report
+(``scripts/drc_places.py``, excerpt in
+``runs/reports/top_drc_places_iteration_1.txt``). After the second
+iteration 2,470 of 2,489 lay in the strip, 1,612 of them between x = 200
+and 300 um where the strip's cells are densest, and 1,321 within 1 um of an
+M7 strap, against about a quarter if they were spread evenly between the
+straps (8 um apart). From the sixth iteration on, all that was left (25,
+then 4) were M3 shorts between signal wires and the supply nets at the
+M2-to-M7 via stacks. The stacks are as wide as the M7 strap (0.544 um), so
+under every strap the strip loses its M3 and M5 tracks, and the router
+squeezes the strip's wires past the stacks' pads on M2 and M4. Placement
+had put no repeater in the channels, so the channels carried almost no
+violation (13 in the middle channel, 1 in a side channel).
+
+A trial with stacks two cuts wide (``-max_columns 2`` on the M2-to-M7
+connection, branch ``top-narrow-stacks``, four threads) reached the global
+routes with the same timing (+7.5 ps setup, +21.2 / +5.9 ps hold after the
+repairs); its detailed route was stopped at the start to leave memory to
+this build's 26 GB, so whether it shortens the route is not known. Its
+drop at sign-off was not run either.
+
+The routed top has 508,389 um of wire (third pass 577,507 um), 86,276 um
+of it on M7 (third pass 4,678 um).
