@@ -177,7 +177,7 @@ pass's top, which had not finished after five and a half hours:
 The violations were read by place from each iteration's report
 (``scripts/drc_places.py``, excerpt in
 ``runs/reports/top_drc_places_iteration_1.txt``). After the second
-iteration 2,470 of 2,489 lay in the strip, 1,612 of them between x = 200
+iteration 2,470 of 2,489 lay in the strip, 1,766 of them between x = 200
 and 300 um where the strip's cells are densest, and 1,321 within 1 um of an
 M7 strap, against about a quarter if they were spread evenly between the
 straps (8 um apart). From the sixth iteration on, all that was left (25,
