@@ -197,3 +197,54 @@ drop at sign-off was not run either.
 
 The routed top has 508,389 um of wire (third pass 577,507 um), 86,276 um
 of it on M7 (third pass 4,678 um).
+
+Top sign-off
+------------
+
+``signoff run signoff/cme_top.toml -j 8 --record`` ran on the routed top
+(its final stage, extraction, GDS and views by ``make top-gds
+top-abstract`` after the databases above were taken into the build folder
+under make's stamps). The top was built against the engine views of the
+fourth pass (f638a92) and signed off with the views of the engine after its
+post-route repair, whose pins and abstract are the same. Against the third
+pass, the last whole top sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - third pass (b01f6fd)
+     - sixth pass
+   * - setup, slow corner
+     - -57.0 ps, 147 endpoints
+     - -10.9 ps, 4 of 10,208 endpoints (``cost_tag[4]_reg`` to ``u_rank.stage_1_key_q[12]_reg``)
+   * - hold, fast corner
+     - -9.1 ps, 18 endpoints
+     - passes
+   * - pins over the transition limit, slow / typical / fast
+     - 343 at the slow corner, worst 496 ps
+     - 81 / 34 / 10, worst 526 ps (``wire13898/A``)
+   * - port register skew
+     - 64.6 ps at the result data registers
+     - 82.0 ps at ``fill_ready_q_reg`` (2 of 265)
+   * - clock pin slew, typical corner
+     - 114.9 ps, 18 of 4,209 pins
+     - 104.5 ps, 1 of 4,217 pins
+   * - IR drop, LVS, routing
+     - pass
+     - pass
+
+The remaining misses have three causes:
+
+- The ranking's first stage at the strip's center takes the costs of the
+  outer engines from capture registers up to 180 um away (strip floorplan,
+  closure finding 2).
+- The repeaters at the ends of the M7 runs across the north engines (in the
+  channel between the rows, ``wire13898`` at 235.7, 136.6 um, and at the
+  strip's south edge) are fed from small buffers over about 125 um of M7
+  and two via stacks. The slew repair on the global routes saw 3 of them
+  (worst 370 ps), so its estimate of those wires is short of the
+  extraction's.
+- ``fill_ready_q_reg`` and the fill intake's other control registers have
+  run on the free clock since 17f311b and are clocked 82 ps before the port
+  registers' mean, which the flow's skew repairs do not move.
