@@ -20,23 +20,24 @@ Fifth pass and Sixth pass). The engine is **signed off**: `signoff run
 signoff/cme_engine.toml` gave SIGNOFF PASS with 28 checks passed on the
 fourth pass's engine after its post-route stage (hold +8.2 ps at the fast
 corner, setup +27.8 ps, worst transition 265.6 ps; run record Engine
-sign-off, section Sixth pass). The design as a whole is **not signed off**:
-the top's latest whole `signoff run` is the third pass's, which ended OPEN
-on `slack`, `clocks`, `electrical` and `levels` (setup -57.0 ps, hold
--9.1 ps, port skew 64.6 ps, clock pin slew 114.9 ps, 343 pins over the
-transition limit). Every open item stands in `signoff/pending` with its
+sign-off, section Sixth pass). The design as a whole is **not signed off**. The top of this pass, whose
+nets to the south row of engines cross the north row on M7 as planned, ended
+its whole `signoff run` OPEN on `slack` (setup -10.9 ps on 4 endpoints at
+the ranking's first stage; hold passes), `electrical` (81 pins over the
+transition limit at the slow corner, worst 526 ps, at repeaters after the
+M7 runs), `clocks` (port skew 82.0 ps at the free-clock fill ready
+register, clock slew 104.5 ps on one pin) and `levels` (see the run record
+Sixth pass). The third pass's top read setup -57.0 ps, hold -9.1 ps and 343
+transition misses. Every open item stands in `signoff/pending` with its
 figure and cause.
 
-The sixth pass takes the nets to the south row of engines across the north
-row on M7, as planned: the rows beside the north engines are removed and
-the global router is given M8 at no capacity. On the global routes M7 then
-carries 147,395 of demand against 7,018, setup after the repairs is +6.4 ps
-against -3.2 ps and the slew misses fall from 20 (worst 613 ps) to 3 (worst
-370 ps). The top built so was in detailed routing when this was written;
-its violations after the first iterations lie in the strip, most of them at
-the M2-to-M7 via stacks under the M7 straps. The strip's floorplan by data
-flow is a script, off by default, since its trial cost 70 to 85 ps of
-placed setup.
+To take those nets across the north row, the rows beside the north engines
+are removed and the global router is given M8 at no capacity. M7 then
+carries 86,276 um of the top's 508,389 um of wire (third pass 4,678 of
+577,507 um), and the top's detailed route ended clean in 3 h 25 min. Its
+last violations were at the M2-to-M7 via stacks in the strip. The strip's
+floorplan by data flow is a script, off by default, since its trial cost 70
+to 85 ps of placed setup.
 
 The final drop (COMPOUND_DIFFWTD) is specified, modelled and written as a
 patch of the RTL and the benches (`eco/`). Its function checks pass at both
@@ -67,8 +68,9 @@ its top has not been built.
 | Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off, sixth pass |
 | Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 27.1 ps; all pins up to 265.6 ps | same run |
 | Channels between engines | at most 12 um | 10.32 um across, 10.09 um between the rows | top floorplan log, files of 925814a |
-| Top setup and hold at sign-off | met | setup -57.0 ps (slow, shared engine reset register to `u_engine_7`), hold -9.1 ps (fast, 18 endpoints at the result outputs) (open) | top sign-off run, files of b01f6fd |
-| Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 114.9 ps (typical, 18 of 4,209), 343 pins up to 496 ps (open) | top sign-off run, files of b01f6fd |
+| Top setup and hold at sign-off | met | setup -10.9 ps (slow, 4 endpoints at `u_rank.stage_1_key_q`) (open); hold passes | top sign-off, sixth pass (route stage of 4ef5335) |
+| Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 104.5 ps (typical, 1 of 4,217), 81 pins up to 526 ps at the slow corner (open) | top sign-off, sixth pass |
+| Top port register skew | at most 45.45 ps | 82.0 ps at `fill_ready_q_reg` (2 of 265) (open) | top sign-off, sixth pass |
 | Top IR drop, LVS, routing, DRC | see `signoff/cme_top.limits.toml` | IR 1.10% (VDD) and 0.97% (VSS) against 2%; LVS and routing pass; DRC pass | top sign-off run, files of b01f6fd |
 | SLVT share of cells | at most 35% | 0.36% in the engine, 0.48% in the top, 0.37% in all | `make target-checks`, third pass (files of b01f6fd) |
 | Idle power over full load | at most 15% | 13.26% slow, 7.14% typical, standard cells of the flat final netlists (SRAMs excluded) | `make target-checks`, third pass (files of b01f6fd) |
