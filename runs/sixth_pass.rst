@@ -248,3 +248,15 @@ The remaining misses have three causes:
 - ``fill_ready_q_reg`` and the fill intake's other control registers have
   run on the free clock since 17f311b and are clocked 82 ps before the port
   registers' mean, which the flow's skew repairs do not move.
+
+The run ended::
+
+    PASS  drc          3 of 3 items passed, 3624 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN cme_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold is +1.8 ps at the fast corner (``u_dispatch.g_engine[3].hold_data[28]_reg``
+to ``eng_pair_data[220]_reg``) and +14.6 ps at the slow corner. IR drop is
+1.06% on VDD and 0.90% on VSS against 2%. ``levels`` passes now that the
+engine does. The items are in ``runs/reports/cme_top_signoff_sixth_pass.txt``
+and the figures in ``runs/signoff.csv``.

@@ -22,12 +22,12 @@ fourth pass's engine after its post-route stage (hold +8.2 ps at the fast
 corner, setup +27.8 ps, worst transition 265.6 ps; run record Engine
 sign-off, section Sixth pass). The design as a whole is **not signed off**. The top of this pass, whose
 nets to the south row of engines cross the north row on M7 as planned, ended
-its whole `signoff run` OPEN on `slack` (setup -10.9 ps on 4 endpoints at
-the ranking's first stage; hold passes), `electrical` (81 pins over the
-transition limit at the slow corner, worst 526 ps, at repeaters after the
-M7 runs), `clocks` (port skew 82.0 ps at the free-clock fill ready
-register, clock slew 104.5 ps on one pin) and `levels` (see the run record
-Sixth pass). The third pass's top read setup -57.0 ps, hold -9.1 ps and 343
+its whole `signoff run` OPEN with 26 checks passed, `levels` among them,
+and open on `slack` (setup -10.9 ps on 4 endpoints at the ranking's first
+stage; hold passes, +1.8 ps at the fast corner), `electrical` (81 pins over
+the transition limit at the slow corner, worst 526 ps, at repeaters after
+the M7 runs) and `clocks` (port skew 82.0 ps at the free-clock fill ready
+register, clock slew 104.5 ps on one pin; run record Sixth pass). The third pass's top read setup -57.0 ps, hold -9.1 ps and 343
 transition misses. Every open item stands in `signoff/pending` with its
 figure and cause.
 
@@ -71,7 +71,7 @@ its top has not been built.
 | Top setup and hold at sign-off | met | setup -10.9 ps (slow, 4 endpoints at `u_rank.stage_1_key_q`) (open); hold passes | top sign-off, sixth pass (route stage of 4ef5335) |
 | Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 104.5 ps (typical, 1 of 4,217), 81 pins up to 526 ps at the slow corner (open) | top sign-off, sixth pass |
 | Top port register skew | at most 45.45 ps | 82.0 ps at `fill_ready_q_reg` (2 of 265) (open) | top sign-off, sixth pass |
-| Top IR drop, LVS, routing, DRC | see `signoff/cme_top.limits.toml` | IR 1.10% (VDD) and 0.97% (VSS) against 2%; LVS and routing pass; DRC pass | top sign-off run, files of b01f6fd |
+| Top IR drop, LVS, routing, DRC | see `signoff/cme_top.limits.toml` | IR 1.06% (VDD) and 0.90% (VSS) against 2%; LVS and routing pass; DRC pass | top sign-off, sixth pass |
 | SLVT share of cells | at most 35% | 0.36% in the engine, 0.48% in the top, 0.37% in all | `make target-checks`, third pass (files of b01f6fd) |
 | Idle power over full load | at most 15% | 13.26% slow, 7.14% typical, standard cells of the flat final netlists (SRAMs excluded) | `make target-checks`, third pass (files of b01f6fd) |
 | Layout targets (utilization, channels, pins, orientation, layers, supply pins) | as planned | 15 of 15 pass | `make target-checks`, third pass (files of b01f6fd) |
