@@ -186,8 +186,6 @@ path that is the worst through some pin still passes.
 Open
 ----
 
-* The top's rule was not run. Its sessions read the engine's views from
-  the engine's build folder, the same files as the engine's hand-off copy.
   ``write_sdc`` was seen to write ``set_max_delay -ignore_clock_latency``
   and ``set_false_path -hold`` between ports and clocks on a trial file.
 * Each written SDC names a register pin of its netlist and fits only the
@@ -196,3 +194,23 @@ Open
   only (see Shift mode). Taking it from all registers needs a change to
   the constraints or the flow.
 * ``make ci`` does not run the rule, since it needs routed levels.
+
+Sixth pass
+----------
+
+``make engine-handoff`` and ``make top-handoff`` (four threads) ran on the
+sixth pass's levels: the engine after its post-route repair (signed off)
+and the routed top (sign-off OPEN, run record Sixth pass). Both written
+SDCs of each level passed their check in a fresh session::
+
+    PASS: .../cme_engine_func.sdc times cme_engine exactly as func mode's source constraints do (128572 figures)
+    PASS: .../cme_engine_shift.sdc times cme_engine exactly as shift mode's source constraints do (128572 figures)
+    PASS: .../cme_top_func.sdc times cme_top exactly as func mode's source constraints do (82091 figures)
+    PASS: .../cme_top_shift.sdc times cme_top exactly as shift mode's source constraints do (82091 figures)
+
+The top's func SDC counts its port delays from ``center_cost[7]_reg`` on
+``clk`` and ``ring_lambda[13]_reg`` on ``ring_clk``. The top's sessions read
+the engine's views from the engine's build folder, the same files as the
+engine's hand-off copy. The final drop's rules (``make diffwtd-handoff``)
+were not run.
+
