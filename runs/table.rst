@@ -324,13 +324,13 @@ the macros.
    * - top sixth pass, north channels free of rows, M8 setting
      - ``ce4aef3`` (merged as ``4ef5335``), four threads to the global routes, eight in detailed routing
      - top
-     - detailed route (see run record Sixth pass)
-     - +6.4 (after hold repair)
+     - sign-off, OPEN (slack, clocks, electrical)
+     - +6.4 (global routes); -10.9 (sign-off)
+     - 0 (global routes); -33.1 (sign-off)
+     - +20.7 / +6.1 (global routes); +14.6 / +1.8 (sign-off)
      - 0
-     - +20.7 / +6.1
-     - 0
-     - 12,708 after the first iteration, 25 from the sixth
-     - 4,007.8
+     - 12,708 after the first iteration, 0 after the 16th; sign-off drc pass
+     - 4,007.8 (flow); 3,825.1 (sign-off)
      - 13.6%
    * - top trial, M2 to M7 stacks two cuts wide
      - ``top-narrow-stacks`` branch, four threads
