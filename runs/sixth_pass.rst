@@ -260,3 +260,26 @@ to ``eng_pair_data[220]_reg``) and +14.6 ps at the slow corner. IR drop is
 1.06% on VDD and 0.90% on VSS against 2%. ``levels`` passes now that the
 engine does. The items are in ``runs/reports/cme_top_signoff_sixth_pass.txt``
 and the figures in ``runs/signoff.csv``.
+
+Open
+----
+
+- The top's 81 transition misses: the route stage's slew repair reads the
+  M7 runs across the north engines as less than the extraction does
+  (worst 370 ps on the global routes, 526 ps at sign-off on
+  ``wire13898/A``). Not yet tried: a wider margin for those nets, larger
+  drivers at the strip's edge, or a post-route repair of the top from its
+  own extraction.
+- The top's port skew at ``fill_ready_q_reg``: its free-clock leaf needs a
+  delay toward the port registers' mean, which the skew repairs do not
+  make for ungated registers.
+- The top's setup at the ranking's first stage (strip floorplan, closure
+  finding 2) and the clock slew on one pin of the fill intake's third stage.
+- The final drop's engine after its post-route stage and its first sign-off
+  with ``--record``; the final drop's top.
+- The top's hold margin at the fast corner is 1.8 ps. Flat timing across
+  the hierarchy (``make flat-checks``), the target checks and the
+  simulations were not rerun on this pass's top.
+- Which of the top's runs repeat exactly: the top's stages to the global
+  routes ran on four threads and its detailed route on eight, while make
+  runs every stage on eight.
