@@ -191,9 +191,11 @@ violation (13 in the middle channel, 1 in a side channel).
 A trial with stacks two cuts wide (``-max_columns 2`` on the M2-to-M7
 connection, branch ``top-narrow-stacks``, four threads) reached the global
 routes with the same timing (+7.5 ps setup, +21.2 / +5.9 ps hold after the
-repairs); its detailed route was stopped at the start to leave memory to
-this build's 26 GB, so whether it shortens the route is not known. Its
-drop at sign-off was not run either.
+repairs). Its detailed route was stopped at the start to leave memory to
+this build's 26 GB and run again afterwards on eight threads, for two
+iterations. Its first iteration left 10,526 violations against 12,708,
+with M3 shorts down from 985 to 309 and V3 cut spacing from 299 to 187.
+Its drop at sign-off was not run, and the stack is not in the flow.
 
 The routed top has 508,389 um of wire (third pass 577,507 um), 86,276 um
 of it on M7 (third pass 4,678 um).
