@@ -141,10 +141,62 @@ first figures in ``runs/signoff.csv`` (a run with ``--record``)::
 the first stepping's routed engine. Setup is +45.0 ps at the slow corner,
 hold +0.8 ps at the fast corner (on a filter tap register), the worst
 transition 271.3 ps, the worst port register skew 31.2 ps, power 23.58 mW
-(first stepping 23.33 mW) and the pair latency 135 cycles. The flow's post-route
-stage has since been rerun on it (hold repair to 8 ps: 36 hold buffers, then
-the full reroute). The items are in
+(first stepping 23.33 mW) and the pair latency 135 cycles. The items are in
 ``runs/reports/cme_engine_diffwtd_signoff_sixth_pass.txt``.
+
+``make diffwtd-engine`` then ran the post-route stage of 35dedf1 on it: no
+net came within 10% of the transition limit, 36 hold buffers took hold to
+the 8 ps margin, and every net was routed again (8,215 s on four threads,
+iterations 8,392, 948, 474, 7, 1, 1 and 0, no router marker). ``signoff run
+signoff/cme_engine_diffwtd.toml -j 8 --record`` on that database is the
+first sign-off of the final drop::
+
+    PASS  frozen       4 of 4 items passed, 198 s
+    PASS  slack        36 of 36 items passed, 124 s
+    PASS  drc          3 of 3 items passed, 737 s
+    SIGNOFF PASS cme_engine_diffwtd: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Against the first stepping's signed-off engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - first stepping
+     - final drop
+   * - cells at synthesis
+     - 34,845
+     - 36,228 (+4.0%)
+   * - cell area at sign-off
+     - 5,257.3 um2
+     - 5,409.7 um2 (+2.9%)
+   * - setup, slow corner
+     - +27.8 ps
+     - +46.0 ps
+   * - hold, fast corner
+     - +8.2 ps
+     - +7.6 ps
+   * - worst transition
+     - 265.6 ps
+     - 263.1 ps
+   * - port register skew, slow corner
+     - 40.1 ps
+     - 30.8 ps
+   * - power, typical corner
+     - 23.33 mW
+     - 23.58 mW
+   * - pair rate and latency
+     - 120 and 134 cycles
+     - 120 and 135 cycles
+   * - ports, pins, pin order, outline against the first stepping
+     - 
+     - 0 changes
+
+The items are in
+``runs/reports/cme_engine_diffwtd_signoff_sixth_pass_record.txt`` and the
+figures in ``runs/signoff.csv``. The power figure is the sign-off's default
+activity; the idle-over-full-load target with the mode bit on and off was
+not measured for the final drop.
 
 Top detailed route
 ------------------
