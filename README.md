@@ -43,8 +43,11 @@ The final drop (COMPOUND_DIFFWTD) is specified, modelled and written as a
 patch of the RTL and the benches (`eco/`). Its function checks pass at both
 levels in CI (`signoff/cme_engine_diffwtd.toml`, `signoff/cme_top_diffwtd.toml`).
 Its engine is built to GDS by `make diffwtd-engine` in the first stepping's
-outline and pins (53.4% utilization after routing, 0 router violations);
-its top has not been built.
+outline and pins (53.4% utilization after routing) and is signed off:
+`signoff run signoff/cme_engine_diffwtd.toml` gave SIGNOFF PASS with 29
+checks passed, `frozen` among them (no change of ports, pins, pin order or
+outline against the first stepping's engine). The final drop's top has not
+been built.
 
 ![Routed top level](runs/images/cme_top_route.png)
 
@@ -81,6 +84,7 @@ its top has not been built.
 | Engine bench mutants | 85% and 70% | 28 of 30, 19 of 20 | `signoff run --only ...,mutants`, a8526b7 |
 | Top bench mutants | 85% and 70% | 26 of 30, 17 of 20 (crossing survivors 20, 22, 102 open, run record Mutants) | `signoff run --only ...,mutants`, a8526b7 |
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
+| Final drop: engine sign-off | SIGNOFF PASS, pins unmoved | SIGNOFF PASS, 29 checks passed, `frozen` 0 changes; setup +46.0 ps, hold +7.6 ps | `signoff run signoff/cme_engine_diffwtd.toml --record`, sixth pass |
 | Final drop: added logic | about 8% | engine cells +4.0%, cell area +1.9%; top's own cells +0.9% | `make diffwtd-synth`, run record Final drop synthesis, d8db1a7 |
 | Final drop: pair rate and latency | at most 128 and 136 cycles | 120 and 135 cycles | `signoff run signoff/cme_engine_diffwtd.toml --only ...`, 8aad9ad |
 | Final drop: block time | about 1,900 cycles | 1,918 cycles | `signoff run signoff/cme_top_diffwtd.toml --only ...`, b0fed16 |
