@@ -246,8 +246,10 @@ routes with the same timing (+7.5 ps setup, +21.2 / +5.9 ps hold after the
 repairs). Its detailed route was stopped at the start to leave memory to
 this build's 26 GB and run again afterwards on eight threads, for two
 iterations. Its first iteration left 10,526 violations against 12,708,
-with M3 shorts down from 985 to 309 and V3 cut spacing from 299 to 187.
-Its drop at sign-off was not run, and the stack is not in the flow.
+with M3 shorts down from 985 to 309 and V3 cut spacing from 299 to 187, and
+its second 1,639 against 2,489 (M3 shorts 100 against 985 after the first).
+The trial was stopped there. Its drop at sign-off was not run, and the
+stack is not in the flow.
 
 The routed top has 508,389 um of wire (third pass 577,507 um), 86,276 um
 of it on M7 (third pass 4,678 um).
@@ -329,8 +331,11 @@ Open
   make for ungated registers.
 - The top's setup at the ranking's first stage (strip floorplan, closure
   finding 2) and the clock slew on one pin of the fill intake's third stage.
-- The final drop's engine after its post-route stage and its first sign-off
-  with ``--record``; the final drop's top.
+- The final drop's top. ``make diffwtd-top-eco`` (four threads) built it to
+  ``10_eco`` with the signed-off final drop engine's views: 33,966 cells,
+  setup -13.6 ps at the slow corner on ``u_core_reset.stage_2_reg`` to
+  ``u_cdc_config.core_request_sync_reg`` (first stepping +41.2 ps at the
+  same stage), hold +31.9 / +13.9 ps. Its route stage was not run.
 - The top's hold margin at the fast corner is 1.8 ps. Flat timing across
   the hierarchy (``make flat-checks``), the target checks and the
   simulations were not rerun on this pass's top.
