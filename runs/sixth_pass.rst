@@ -247,7 +247,7 @@ repairs). Its detailed route was stopped at the start to leave memory to
 this build's 26 GB and run again afterwards on eight threads, for two
 iterations. Its first iteration left 10,526 violations against 12,708,
 with M3 shorts down from 985 to 309 and V3 cut spacing from 299 to 187, and
-its second 1,639 against 2,489 (M3 shorts 100 against 985 after the first).
+its second 1,639 against 2,489 (M3 shorts 100 against 559).
 The trial was stopped there. Its drop at sign-off was not run, and the
 stack is not in the flow.
 
