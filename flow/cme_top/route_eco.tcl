@@ -26,8 +26,12 @@ source $::env(FLOW_DIR)/cme_top/setup.tcl
 
 stage_banner "post-route repair of $design"
 
-# Pins within this share of their transition limit are repaired
+# Pins within this share of their transition limit are repaired. A net that
+# does not cross the north row is repaired only over the smaller share: in
+# the seventh pass, sizing up a flop at 318.9 ps moved it and rerouted its
+# input net on the worst setup path (18.0 to 21.6 fF at cost_tag[9]_reg/QN).
 set route_slew_margin 10
+set local_slew_margin 2
 # Clock pins are held to the clock pin limit at the typical corner less
 # this share
 set clock_slew_limit 60.0
@@ -208,7 +212,11 @@ foreach entry $near_limit {
       dict set wire_nets $name [list $net $slew $driver_slew]
     }
   }
-  if {$driver eq $iterm || $driver_slew > 0.5 * $slew} {
+  set local_target [expr {(1.0 - $local_slew_margin / 100.0) * $limit}]
+  if {!$crossing && $slew < $local_target} {
+    continue
+  }
+  if {$crossing || $driver eq $iterm || $driver_slew > 0.5 * $slew} {
     if {![dict exists $drive_nets $name] || [lindex [dict get $drive_nets $name] 1] < $slew} {
       dict set drive_nets $name [list $net $slew $driver_slew $limit $crossing]
     }
@@ -216,6 +224,9 @@ foreach entry $near_limit {
     utl::warn FLW 140 "net $name reads [format %.1f $slew] ps at $pin from its wire (driver [format %.1f $driver_slew] ps) and does not cross the north row; not repaired here"
   }
 }
+
+# Buffer that drives a net across the north row from an engine pin or a flop
+set crossing_buffer BUFx12f_ASAP7_75t_L
 
 # The weakest cell of the same function and Vt whose drive resistance is at
 # most the given one
@@ -277,14 +288,34 @@ dict for {name entry} $drive_nets {
   set driver [net_driver $net]
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock]} {
+  # Drive a crossing net from an engine pin or a flop by a strong buffer
+  # beside the driver, since neither is resized here
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
     if {!$crossing} {
-      utl::warn FLW 133 "net $name reads [format %.1f $slew] ps from the engine pin [pin_name $driver]; not repaired here"
+      utl::warn FLW 133 "net $name reads [format %.1f $slew] ps from [pin_name $driver] ($master); not repaired here"
+      continue
     }
+    set loads {}
+    foreach term [$net getITerms] {
+      if {$term ne $driver} {
+        lappend loads [get_pins [pin_name $term]]
+      }
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $crossing_buffer -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+      -buffer_name crossing_drive -net_name crossing_drive_net
+    dict set resized [$inst getName] [list $master "$crossing_buffer after it"]
+    puts [format "Buffered net %s (%.1f ps) after %s by %s" $name $slew [pin_name $driver] $crossing_buffer]
     continue
   }
+  # Size a crossing net's driver to at least the strong buffer's drive
   set target [expr {(1.0 - $route_slew_margin / 100.0) * $limit}]
-  set size [cell_for_drive $master [expr {[drive_resistance $master] * $target / $slew}]]
+  set resistance [expr {[drive_resistance $master] * $target / $slew}]
+  if {$crossing} {
+    set resistance [expr {min($resistance, [drive_resistance $crossing_buffer])}]
+  }
+  set size [cell_for_drive $master $resistance]
   if {$size eq $master} {
     set size [strongest_cell $master]
   }
@@ -496,10 +527,18 @@ lappend edges [$die xMax]
 set_routing_layers -signal $global_signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.15
 set_global_routing_layer_adjustment $global_only_layer 1.0
+# The global router closes only gcells that lie wholly inside a region, and
+# in the seventh pass the east edge's gcells (from x = 485.64 um) straddled
+# its region (from 485.66 um) and kept four engine nets on M3. Each region
+# therefore reaches 1.2 um into the engines beside it, where M2 to M6 are
+# blocked anyway.
+set region_overlap [expr {round(1.2 * $dbu)}]
 foreach {x0 x1} $edges {
   if {$x1 <= $x0} {
     continue
   }
+  set x0 [expr {max([$die xMin], $x0 - $region_overlap)}]
+  set x1 [expr {min([$die xMax], $x1 + $region_overlap)}]
   foreach layer {M2 M3 M4 M5 M6} {
     set_global_routing_region_adjustment [list [expr {$x0 / double($dbu)}] $y0 [expr {$x1 / double($dbu)}] $y1] \
       -layer $layer -adjustment 1.0
@@ -586,3 +625,18 @@ if {$markers} {
 }
 
 save_stage 12_route_eco
+
+# Time the routed patch from its own extraction, run in a session of its
+# own because extraction drops the router's patches from the database
+set ::env(STAGE) 12_route_eco
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+exec $openroad -exit -no_init -no_splash $::env(FLOW_DIR)/lib/extract.tcl >@ stdout 2>@ stderr
+foreach mode {func shift} {
+  read_mode $mode 0
+  foreach corner $corners {
+    read_spef -corner $corner $block_build/12_route_eco.spef
+  }
+  report_stage_timing 12_route_eco.routed.$mode
+  set over [llength [slew_pins 0]]
+  puts "$over pins over their transition limit in the $mode mode after the repair"
+}
