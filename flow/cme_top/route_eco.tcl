@@ -5,10 +5,11 @@
 # record Sixth pass):
 # - 81 pins over the transition limit at the slow corner, at the ends of
 #   nets of about 140 um that run on M3 or M5 down the channels beside the
-#   north engines and along the die's side edges. Extracted, a 140 um M3
-#   wire there alone degrades a 32 ps driver slew to 322 ps, and the
+#   north engines and along the die's side edges. Extracted, a 150 um net
+#   with 126 um of M3 there degrades a 32 ps driver slew to 322 ps, and the
 #   channels hold no rows for a repeater. The global routes' estimate read
-#   these pins at 100 to 210 ps, so the repair before routing left them.
+#   all but one of these pins under the limit (171 to 365 ps), so the
+#   repair before routing left them.
 # - The port register fill_ready_q_reg, on the free branch of the core
 #   clock, 82 ps before the port registers' mean arrival.
 # - One register clock pin 31 ps of wire from its leaf buffer, at 104.5 ps
