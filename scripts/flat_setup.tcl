@@ -135,6 +135,20 @@ proc ::sta::all_registers {args} {
   }
   return $top_objects
 }
+# In the shift mode test_mode holds every clock gate's SE pin at 1, and
+# OpenSTA passes no clock through a gate whose SE is constant, which would
+# leave every gated register unclocked and the SDC's reference register
+# chosen from the ungated ones only. Hold SE at 0 instead, as the flow's
+# post-route stages do, so that the clock reaches the gated registers.
+if {$mode eq "shift"} {
+  suppress_msg 1521
+  set gate_se_pins [get_pins -hierarchical -quiet -filter "lib_pin_name == SE" -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *]]
+  if {![llength $gate_se_pins]} {
+    error "shift mode: found no clock gate SE pin"
+  }
+  set_case_analysis 0 $gate_se_pins
+  progress "held [llength $gate_se_pins] clock gate SE pins at 0"
+}
 set sdc_failed [catch {read_sdc $::env(FLAT_SDC)} message]
 rename ::sta::all_registers {}
 rename ::sta::all_registers_flat ::sta::all_registers

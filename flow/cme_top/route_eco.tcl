@@ -65,14 +65,19 @@ set area_before [dict get [block_area_summary] cell_area]
 # set later is timed wrongly until the parasitics are read again.
 proc read_mode {mode {parasitics 1}} {
   global func_sdc shift_sdc corners block_build
-  read_constraints [set ${mode}_sdc]
-  set_propagated_clock [all_clocks]
   # Hold the gates' own SE pins at 0 in the shift mode, because OpenSTA
-  # passes no edge through an ICG whose SE is held at 1
+  # passes no edge through an ICG whose SE is held at 1. They are held
+  # before the constraints are read, since the SDC chooses its reference
+  # register from the clock arrivals as it is read: held after it, the
+  # shift mode counted the port budgets from config_lambda[12]_reg, about
+  # 20 ps after the mean, and read -24.9 ps of hold at fill_valid that
+  # sign-off's shift mode does not have (seventh pass).
   if {$mode eq "shift"} {
     suppress_message STA 1521
     set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
   }
+  read_constraints [set ${mode}_sdc]
+  set_propagated_clock [all_clocks]
   if {$parasitics} {
     foreach corner $corners {
       read_spef -corner $corner $block_build/11_route.spef
