@@ -233,6 +233,11 @@ foreach entry $near_limit {
 
 # Buffer that drives a net across the north row from an engine pin or a flop
 set crossing_buffer BUFx12f_ASAP7_75t_L
+# Smallest buffer put after a flop on a net that does not cross, and the
+# setup slack in ps that a flop's inputs need to be sized, or its outputs
+# to take a buffer
+set local_buffer BUFx2_ASAP7_75t_L
+set flop_room 30.0
 
 # The weakest cell of the same function and Vt whose drive resistance is at
 # most the given one
@@ -295,12 +300,39 @@ dict for {name entry} $drive_nets {
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
   # Drive a crossing net from an engine pin or a flop by a strong buffer
-  # beside the driver, since neither is resized here
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
-    if {!$crossing} {
-      utl::warn FLW 133 "net $name reads [format %.1f $slew] ps from [pin_name $driver] ($master); not repaired here"
-      continue
+  # beside the driver, since neither is resized here. A flop on a net that
+  # does not cross is sized only while its inputs have room for their nets
+  # to be routed again, since a sized flop is placed and its input nets
+  # routed again (seventh pass: cost_data[33]_reg's input net went from
+  # 18.0 to 21.6 fF on the worst setup path); otherwise it gets a buffer
+  # beside it while its outputs have room for the buffer's delay.
+  set buffer_cell ""
+  if {[[$inst getMaster] isBlock] && !$crossing} {
+    utl::warn FLW 133 "net $name reads [format %.1f $slew] ps from the engine pin [pin_name $driver]; not repaired here"
+    continue
+  } elseif {[[$inst getMaster] isBlock] || ([[$inst getMaster] isSequential] && $crossing)} {
+    set buffer_cell $crossing_buffer
+  } elseif {[[$inst getMaster] isSequential]} {
+    set cell [get_cells [$inst getName]]
+    set paths [find_timing_paths -to $cell -path_delay max]
+    set in_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1000.0}]
+    set paths [find_timing_paths -from $cell -path_delay max]
+    set out_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1000.0}]
+    if {$in_slack < $flop_room} {
+      if {$out_slack < $flop_room} {
+        utl::warn FLW 133 "net $name reads [format %.1f $slew] ps from [pin_name $driver] ($master), whose inputs have [format %.1f $in_slack] ps and outputs [format %.1f $out_slack] ps of setup slack; not repaired here"
+        continue
+      }
+      set target [expr {(1.0 - $route_slew_margin / 100.0) * $limit}]
+      set resistance [expr {[drive_resistance $master] * $target / $slew}]
+      set buffer_cell [cell_for_drive $local_buffer $resistance]
+      if {[drive_resistance $buffer_cell] > $resistance} {
+        set buffer_cell [strongest_cell $local_buffer]
+      }
+      puts [format "Flop %s has %.1f ps of setup slack at its inputs and %.1f ps at its outputs; buffered, not sized" [$inst getName] $in_slack $out_slack]
     }
+  }
+  if {$buffer_cell ne ""} {
     set loads {}
     foreach term [$net getITerms] {
       if {$term ne $driver} {
@@ -308,11 +340,11 @@ dict for {name entry} $drive_nets {
       }
     }
     lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell $crossing_buffer -load_pins $loads \
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
       -buffer_name crossing_drive -net_name crossing_drive_net
-    dict set resized [$inst getName] [list $master "$crossing_buffer after it"]
-    puts [format "Buffered net %s (%.1f ps) after %s by %s" $name $slew [pin_name $driver] $crossing_buffer]
+    dict set resized [$inst getName] [list $master "$buffer_cell after it"]
+    puts [format "Buffered net %s (%.1f ps) after %s by %s" $name $slew [pin_name $driver] $buffer_cell]
     continue
   }
   # Size a crossing net's driver to at least the strong buffer's drive
