@@ -303,8 +303,8 @@ dict for {name entry} $drive_nets {
   # beside the driver, since neither is resized here. A flop on a net that
   # does not cross is sized only while its inputs have room for their nets
   # to be routed again, since a sized flop is placed and its input nets
-  # routed again (seventh pass: cost_data[33]_reg's input net went from
-  # 18.0 to 21.6 fF on the worst setup path); otherwise it gets a buffer
+  # routed again (seventh pass: cost_data[33]_reg's input net, also on the
+  # worst setup path, went from 18.0 to 21.6 fF); otherwise it gets a buffer
   # beside it while its outputs have room for the buffer's delay.
   set buffer_cell ""
   if {[[$inst getMaster] isBlock] && !$crossing} {
@@ -313,9 +313,25 @@ dict for {name entry} $drive_nets {
   } elseif {[[$inst getMaster] isBlock] || ([[$inst getMaster] isSequential] && $crossing)} {
     set buffer_cell $crossing_buffer
   } elseif {[[$inst getMaster] isSequential]} {
+    # The inputs' room is the worst setup slack through the driver of each
+    # net into the flop, since a net routed again changes every path through
+    # it (the seventh pass's worst path ran from cost_tag[9]_reg/QN beside
+    # cost_data[33]_reg, not into it)
     set cell [get_cells [$inst getName]]
-    set paths [find_timing_paths -to $cell -path_delay max]
-    set in_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1000.0}]
+    set in_slack 1000.0
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set input_driver [net_driver [$term getNet]]
+      if {$input_driver eq ""} {
+        continue
+      }
+      set paths [find_timing_paths -through [get_pins [pin_name $input_driver]] -path_delay max]
+      if {[llength $paths]} {
+        set in_slack [expr {min($in_slack, [get_property [lindex $paths 0] slack])}]
+      }
+    }
     set paths [find_timing_paths -from $cell -path_delay max]
     set out_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1000.0}]
     if {$in_slack < $flop_room} {
