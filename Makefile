@@ -43,7 +43,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   engine-synth engine-scan engine-floorplan engine-pins engine-pdn engine-taps engine-gpl engine-place \
   engine-cts engine-eco engine-route engine-route-eco engine-final engine-gds engine-abstract ci-engine-gpl \
   top-synth top-scan top-floorplan top-pins top-pdn top-taps top-gpl top-place top-cts top-eco \
-  top-route top-route-eco top-final top-gds top-abstract engine-feed-points \
+  top-route top-route-eco top-hold-eco top-final top-gds top-abstract engine-feed-points \
   clean-engine clean-top FORCE
 
 all: place
@@ -130,11 +130,14 @@ $(2)/$(3).spef: $(2)/stamps/$(3).spef
 endef
 
 # Post-route repair, fill, final views and GDS of a level
-# $(call finish_rules,design,build folder,sdc files,extra inputs,extra gds,cells allowed without layout,post-route repair script)
+# A level with a hold repair script runs it as 13_hold_eco after the
+# post-route repair, and its final stage (flow/DESIGN/final.tcl) starts there
+# $(call finish_rules,design,build folder,sdc files,extra inputs,extra gds,cells allowed without layout,post-route repair script,hold repair script)
 define finish_rules
 $(call extract_rule,$(1),$(2),11_route)
 $(call stage_rule,$(1),$(2),12_route_eco,$(2)/11_route.odb,$(if $(7),$(7),flow/lib/route_eco.tcl),$(3),$(4) $(2)/11_route.spef)
-$(call stage_rule,$(1),$(2),final,$(2)/12_route_eco.odb,flow/lib/final.tcl,$(3),$(4))
+$(if $(8),$(call stage_rule,$(1),$(2),13_hold_eco,$(2)/12_route_eco.odb,$(8),$(3),$(4)))
+$(call stage_rule,$(1),$(2),final,$(2)/$(if $(8),13_hold_eco,12_route_eco).odb,$(if $(8),flow/$(1)/final.tcl,flow/lib/final.tcl),$(3),$(4))
 $(call extract_rule,$(1),$(2),final)
 
 $(2)/final.v $(2)/final.def: $(2)/final.odb
@@ -251,12 +254,13 @@ $(eval $(call stage_rule,cme_top,$(TOP),10_eco,$(TOP)/9_cts.odb,flow/cme_top/eco
 $(eval $(call stage_rule,cme_top,$(TOP),11_route,$(TOP)/10_eco.odb,flow/cme_top/route.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS) flow/cme_top/clock_skew.tcl))
 
 # The engine's GDS fills its cells; the SRAMs stay black boxes
-$(eval $(call finish_rules,cme_top,$(TOP),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS) $(MACRO_LIBS_typical_cme_top) flow/cme_top/clock_skew.tcl,$(ENGINE)/final.gds,fakeram_.*,flow/cme_top/route_eco.tcl))
+$(eval $(call finish_rules,cme_top,$(TOP),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_VIEWS) $(MACRO_LIBS_typical_cme_top) flow/cme_top/clock_skew.tcl,$(ENGINE)/final.gds,fakeram_.*,flow/cme_top/route_eco.tcl,flow/cme_top/hold_eco.tcl))
 
 top-cts: $(TOP)/9_cts.odb
 top-eco: $(TOP)/10_eco.odb
 top-route: $(TOP)/11_route.odb
 top-route-eco: $(TOP)/12_route_eco.odb
+top-hold-eco: $(TOP)/13_hold_eco.odb
 top-final: $(TOP)/final.odb $(TOP)/final.spef
 top-gds: $(TOP)/final.gds
 
@@ -358,7 +362,7 @@ $(eval $(call block_rules,cme_top,$(DIFFWTD_TOP),$(DIFFWTD_TOP_RTL),cme_engine,$
 $(eval $(call stage_rule,cme_top,$(DIFFWTD_TOP),9_cts,$(DIFFWTD_TOP)/8_place.odb,flow/cme_top/clock.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(DIFFWTD_TOP_VIEWS)))
 $(eval $(call stage_rule,cme_top,$(DIFFWTD_TOP),10_eco,$(DIFFWTD_TOP)/9_cts.odb,flow/cme_top/eco.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(DIFFWTD_TOP_VIEWS) flow/cme_top/clock_skew.tcl))
 $(eval $(call stage_rule,cme_top,$(DIFFWTD_TOP),11_route,$(DIFFWTD_TOP)/10_eco.odb,flow/cme_top/route.tcl,$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(DIFFWTD_TOP_VIEWS) flow/cme_top/clock_skew.tcl))
-$(eval $(call finish_rules,cme_top,$(DIFFWTD_TOP),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(DIFFWTD_TOP_VIEWS) $(MACRO_LIBS_typical_cme_top_diffwtd) flow/cme_top/clock_skew.tcl,$(DIFFWTD_ENGINE)/final.gds,fakeram_.*,flow/cme_top/route_eco.tcl))
+$(eval $(call finish_rules,cme_top,$(DIFFWTD_TOP),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(DIFFWTD_TOP_VIEWS) $(MACRO_LIBS_typical_cme_top_diffwtd) flow/cme_top/clock_skew.tcl,$(DIFFWTD_ENGINE)/final.gds,fakeram_.*,flow/cme_top/route_eco.tcl,flow/cme_top/hold_eco.tcl))
 $(eval $(call views_rule,cme_top,$(DIFFWTD_TOP),$(TOP_FUNC_SDC)))
 
 .PHONY: diffwtd-top-eco diffwtd-top-gds diffwtd-top-abstract diffwtd-top diffwtd
