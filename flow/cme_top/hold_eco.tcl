@@ -31,6 +31,7 @@ if {[env_list MACRO_LIBS_typical] ne {}} {
 load_stage 12_route_eco $corners
 set_layer_parasitics
 set ::clock_tree_built 1
+set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spef $block_build/12_route_eco.spef
 if {![file readable $spef]} {
