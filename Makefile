@@ -43,7 +43,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   engine-synth engine-scan engine-floorplan engine-pins engine-pdn engine-taps engine-gpl engine-place \
   engine-cts engine-eco engine-route engine-route-eco engine-final engine-gds engine-abstract ci-engine-gpl \
   top-synth top-scan top-floorplan top-pins top-pdn top-taps top-gpl top-place top-cts top-eco \
-  top-route top-route-eco top-hold-eco top-final top-gds top-abstract engine-feed-points \
+  top-route top-route-eco top-hold-eco top-picture top-final top-gds top-abstract engine-feed-points \
   clean-engine clean-top FORCE
 
 all: place
@@ -261,6 +261,16 @@ top-eco: $(TOP)/10_eco.odb
 top-route: $(TOP)/11_route.odb
 top-route-eco: $(TOP)/12_route_eco.odb
 top-hold-eco: $(TOP)/13_hold_eco.odb
+
+# Picture of the top after its post-route and hold repair stages, before fill
+$(TOP)/13_hold_eco.def: $(TOP)/13_hold_eco.odb flow/lib/write_def.tcl
+	@BLOCK_BUILD=$(TOP) DESIGN=cme_top STAGE=13_hold_eco MACRO_LEFS='$(MACRO_LEFS_cme_top)' \
+	  MACRO_LIBS_slow='$(MACRO_LIBS_slow_cme_top)' MACRO_LIBS_fast='$(MACRO_LIBS_fast_cme_top)' \
+	  $(OPENROAD) -exit -no_init -no_splash flow/lib/write_def.tcl > $(TOP)/logs/13_hold_eco_def.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/13_hold_eco_def.log; exit 1; }
+$(TOP)/reports/13_hold_eco.png: $(TOP)/13_hold_eco.def
+	$(call layout_image,$<,$@,1600,$(ENGINE_VIEWS)/cme_engine.lef)
+top-picture: $(TOP)/reports/13_hold_eco.png
 top-final: $(TOP)/final.odb $(TOP)/final.spef
 top-gds: $(TOP)/final.gds
 
