@@ -15,27 +15,28 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the seventh pass of the first stepping (run records Sixth pass and
-Seventh pass). The engine is **signed off**: `signoff run
+This is the eighth pass of the first stepping (run records Seventh pass and
+Eighth pass). The engine is **signed off**: `signoff run
 signoff/cme_engine.toml` gave SIGNOFF PASS with 28 checks passed on the
 fourth pass's engine after its post-route stage (hold +8.2 ps at the fast
 corner, setup +27.8 ps, worst transition 265.6 ps; run record Engine
 sign-off, section Sixth pass). The design as a whole is **not signed off**.
-The top of this pass is the sixth pass's routed top repaired by the top's own
-post-route stage (`flow/cme_top/route_eco.tcl`), which reads the routed
-extraction, moves the long nets between the strip and the middle channel to
-M7, clocks two early port registers later, splits one clock pin's wire,
-repairs setup by sizing and hold by buffers, and routes only its 310 changed
-nets. Its `signoff run` ended SIGNOFF OPEN with 27 checks passed, `levels`
-and `clocks` among them (port skew and clock pin slew within their limits), and stays open on `electrical` (12 pins over the
-transition limit at the slow corner, worst 409 ps; sixth pass 81 up to
-526 ps) and `slack` (setup -20.3 ps on 15 endpoints at the ranking's first
-stage; sixth pass -10.9 ps on 4), and hold passes (+5.7 ps at the fast
-corner). The setup loss comes from the stage's own transition repair, which
-sized a flop up and so rerouted a critical net (run record Seventh pass).
-`make sim-checks` and `make target-checks` pass on this top; `make
-flat-checks` fails on the same setup miss and on a shift-mode hold miss of
-the two moved port registers. Every open item stands in `signoff/pending`
+The top of this pass is the sixth pass's routed top repaired by the second
+version of the top's post-route stage (`flow/cme_top/route_eco.tcl`), which
+reads the routed extraction, moves the long nets between the strip and the
+middle channel to M7, drives the crossing nets from strong buffers, sizes
+weak drivers without moving a flop on a critical net, clocks two early port
+registers later, splits one clock pin's wire, repairs setup by sizing and
+hold by buffers, and routes only its 332 changed nets. Its `signoff run`
+passes `electrical` (no pin over the transition limit, worst 316.3 ps;
+seventh pass 12 up to 409 ps), setup (+6.6 ps at the slow corner; seventh
+pass -20.3 ps), `clocks` and `levels`, and misses hold by 1.7 ps at the fast
+corner on two paths into the register whose clock pin the stage buffered
+(run record Eighth pass). A hold repair stage on the routed database
+(`flow/cme_top/hold_eco.tcl`, `13_hold_eco`) follows the post-route stage
+for that miss. `make flat-checks` fails on the same hold miss only; its
+shift mode now times the gated registers and counts port budgets from the
+same registers as sign-off. Every open item stands in `signoff/pending`
 with its figure and cause.
 
 To take those nets across the north row, the rows beside the north engines
