@@ -376,6 +376,17 @@ the macros.
      - 2,759 after the first iteration, 0 after the ninth; sign-off drc pass
      - 4,013.7 (flow); 3,831.1 (sign-off)
      - 13.6%
+   * - top eighth pass, post-route stage, second version
+     - sixth pass's ``11_route``, stage of ``43ba6cd``, seven threads
+     - top
+     - post-route repair, detailed route of 332 nets, final, sign-off
+     - +6.4 (before the detailed route); +6.6 (own extraction and sign-off)
+     - 0
+     - +14.6 / +6.0 (before the detailed route); -1.7 at the fast corner (own extraction and sign-off)
+     - 0
+     - 1,481 after the first iteration, 0 after the ninth; sign-off drc pass
+     - 4,032.9 (flow); 3,850.3 (sign-off)
+     - 13.7%
    * - final drop top, route stage
      - ``97030dc``, eight threads
      - top

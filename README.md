@@ -81,15 +81,15 @@ database and no sign-off yet.
 | Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off, sixth pass |
 | Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 27.1 ps; all pins up to 265.6 ps | same run |
 | Channels between engines | at most 12 um | 10.32 um across, 10.09 um between the rows | top floorplan log, files of 925814a |
-| Top setup and hold at sign-off | met | setup -20.3 ps (slow, 15 endpoints at `u_rank.stage_1_key_q`) (open); hold passes, +5.7 ps at the fast corner | top sign-off, seventh pass (post-route stage of 94a561e, files of b42275f) |
-| Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins pass; 12 pins up to 409 ps at the slow corner (open) | top sign-off, seventh pass |
-| Top port register skew | at most 45.45 ps | pass | top sign-off, seventh pass |
-| Top IR drop, LVS, routing, DRC | see `signoff/cme_top.limits.toml` | IR 1.08% (VDD) and 0.90% (VSS) against 2%; LVS and routing pass; DRC pass | top sign-off, seventh pass |
+| Top setup and hold at sign-off | met | setup +6.6 ps (slow); hold -1.7 ps at the fast corner on 2 endpoints (open), +14.5 ps at the slow corner | top sign-off, eighth pass (post-route stage of 43ba6cd, records 9c7c086) |
+| Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 59.0 ps; all pins up to 316.3 ps (pass) | top sign-off, eighth pass |
+| Top port register skew | at most 45.45 ps | 21.1 ps (pass) | top sign-off, eighth pass |
+| Top IR drop, LVS, routing, DRC | see `signoff/cme_top.limits.toml` | IR 1.08% (VDD) and 0.90% (VSS) against 2%; LVS and routing pass; DRC pass | top sign-off, eighth pass |
 | SLVT share of cells | at most 35% | 0.36% in the engine, 3.92% in the top, 0.65% in all | `make target-checks`, seventh pass (files of b42275f) |
 | Idle power over full load | at most 15% | 13.63% slow, 7.28% typical, standard cells of the flat final netlists (SRAMs excluded) | `make target-checks`, seventh pass (files of b42275f) |
 | Layout targets (utilization, channels, pins, orientation, layers, supply pins) | as planned | 15 of 15 pass (engine 51.95%) | `make target-checks`, seventh pass (files of b42275f) |
-| Flat timing of the top with eight engines | met | func setup -20.3 ps slow (15 endpoints); shift hold -24.9 ps slow, -9.3 ps fast (2 endpoints) (open) | `make flat-checks`, seventh pass (files of b42275f) |
-| Skew across the hierarchy | engine means within 144.6 ps, pairs within 190 ps | engine means within 55.3 ps, worst pair 104.1 ps (slow corner) | `make flat-checks`, seventh pass (files of b42275f) |
+| Flat timing of the top with eight engines | met | setup +6.6 ps (func, slow); hold -1.7 ps at the fast corner in both modes (2 endpoints, open), +14.5 ps at the slow corner | `make flat-checks`, eighth pass (post-route stage of 43ba6cd, flat check of 568b535) |
+| Skew across the hierarchy | engine means within 144.6 ps, pairs within 190 ps | engine means within 55.3 ps, worst pair 104.9 ps (slow corner) | `make flat-checks`, eighth pass |
 | Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks`, seventh pass (files of b42275f) |
 | Engine bench mutants | 85% and 70% | 28 of 30, 19 of 20 | `signoff run --only ...,mutants`, a8526b7 |
 | Top bench mutants | 85% and 70% | 26 of 30, 17 of 20 (crossing survivors 20, 22, 102 open, run record Mutants) | `signoff run --only ...,mutants`, a8526b7 |
@@ -113,8 +113,7 @@ clock at 17f311b, since their gate's enable missed setup by 129.9 ps in the
 strip floorplan's trial (run record Fifth pass).
 
 Open at this pass (each in `signoff/pending` with its figure): the top's
-setup and transition misses and the flat check's setup and shift-mode hold
-misses. The engine's 34,845 cells
+hold miss at the fast corner, which sign-off and the flat check both read. The engine's 34,845 cells
 at `PIXELS = 2` stand as the corrected planned size, about 35,000 an engine
 and 296,000 in all (see `runs/engine_sizing.rst`).
 
