@@ -203,3 +203,22 @@ fast). Hierarchy skew passes: engine mean arrivals within 55.3 ps of each
 other (-27.7 to +27.6 ps from the top's mean), worst pair 104.9 ps at the
 slow corner. The flat rows of ``signoff/pending`` name the two fast-corner
 hold misses; the slow functional setup row is removed.
+
+Final drop's top
+----------------
+
+``make THREADS=8 build/cme_top_diffwtd/11_route.odb`` (files of 256d250 for
+its inputs; the later commits of this pass change no input of the route
+stage) ran the final drop's route stage again, beside the first stepping's
+post-route stage on seven threads. Its detailed route repeated the seventh
+pass's attempt exactly: 14,301, 2,972, 2,363, 213, 41, 35, 33 and 33
+violations over eight iterations, 2 h 53 min, peak 15.5 GB. At the start of
+its ninth iteration, the first stubborn-tiles iteration, which had grown
+past 30 GB in the seventh pass, the process was stopped (SIGSTOP) so that
+the first stepping's post-route stage could finish its own detailed route
+without both running out of memory, and it stayed stopped through that
+top's views, sign-off and hold repair stage. Since it could not finish its
+last iterations (about an hour with the machine to itself) before the end
+of the session, it was ended at 08:16, and the final drop's top again has
+no routed database. Its next run needs the machine without another
+detailed route beside it for the whole of its last hour.

@@ -55,9 +55,10 @@ outline and pins (53.4% utilization after routing) and is signed off:
 `signoff run signoff/cme_engine_diffwtd.toml` gave SIGNOFF PASS with 29
 checks passed, `frozen` among them (no change of ports, pins, pin order or
 outline against the first stepping's engine). The final drop's top reached
-its detailed route in this pass, which the kernel's out-of-memory handler
-killed in its ninth iteration (33 violations left), so it has no routed
-database and no sign-off yet.
+the same 33 violations after eight detailed-route iterations in both the
+seventh and the eighth pass; neither route finished (killed for memory in
+the seventh, stopped to leave memory to the first stepping's top in the
+eighth), so it has no routed database and no sign-off yet.
 
 ![Routed top level](runs/images/cme_top_route.png)
 
