@@ -222,3 +222,30 @@ last iterations (about an hour with the machine to itself) before the end
 of the session, it was ended at 08:16, and the final drop's top again has
 no routed database. Its next run needs the machine without another
 detailed route beside it for the whole of its last hour.
+
+Hold repair stage
+-----------------
+
+The top's new hold repair stage (``flow/cme_top/hold_eco.tcl``, d605c34 and
+0c039c6) runs as ``13_hold_eco`` after the post-route stage. It reads the
+post-route stage's own extraction at the slow, typical and fast corners,
+repairs hold alone in both modes (to 4 ps, keeping 5 ps of setup), and
+routes only the nets of the cells it adds or changes, keeping every other
+wire; with no hold miss it changes nothing. The top's final stage now starts
+from it, through ``flow/cme_top/final.tcl``, a copy of the shared final
+script that differs only in the stage it loads, so that the shared script,
+an input of the signed-off engines' final stages, stays as it is.
+
+``make THREADS=8 top-hold-eco`` (files of 0c039c6) on the post-route
+stage's database:
+
+- 2 failing hold endpoints in each mode before (-1.7 ps at the fast corner);
+- 2 hold buffers (``hold15207``, ``hold15208``, BUFx2), 4 nets routed again;
+- detailed route 235, 229, ..., 0 violations over 20 iterations, 7,570 s on
+  eight threads, 0 router markers. The router reads the whole routed top
+  back, and its last violations moved about the M2-to-M7 via stacks at
+  x = 219.5 um in the strip, as in the sixth pass's route, for eleven
+  stubborn-tiles iterations before it ended clean;
+- its own extraction of the result (``13_hold_eco.routed``): hold +4.8 ps
+  at the fast corner and +14.5 ps at the slow corner in both modes, setup
+  +6.1 ps at the slow corner, no failing hold endpoint.
