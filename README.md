@@ -33,11 +33,16 @@ seventh pass 12 up to 409 ps), setup (+6.6 ps at the slow corner; seventh
 pass -20.3 ps), `clocks` and `levels`, and misses hold by 1.7 ps at the fast
 corner on two paths into the register whose clock pin the stage buffered
 (run record Eighth pass). A hold repair stage on the routed database
-(`flow/cme_top/hold_eco.tcl`, `13_hold_eco`) follows the post-route stage
-for that miss. `make flat-checks` fails on the same hold miss only; its
-shift mode now times the gated registers and counts port budgets from the
-same registers as sign-off. Every open item stands in `signoff/pending`
-with its figure and cause.
+(`flow/cme_top/hold_eco.tcl`, `13_hold_eco`) now follows the post-route
+stage; on this top it added two hold buffers and routed four nets, and its
+own extraction reads hold +4.8 ps at the fast corner and setup +6.1 ps. Its
+top's sign-off run is the last one of this pass; until its result is in the
+run record, the figures below are those of the post-route stage's top, and
+the top's hold is not signed off. `make flat-checks` failed on the
+post-route stage's top on the same hold miss only; its shift mode now times
+the gated registers and counts port budgets from the same registers as
+sign-off. Every other open item stands in `signoff/pending` with its figure
+and cause.
 
 To take those nets across the north row, the rows beside the north engines
 are removed and the global router is given M8 at no capacity. M7 then
