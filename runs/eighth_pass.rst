@@ -249,3 +249,27 @@ stage's database:
 - its own extraction of the result (``13_hold_eco.routed``): hold +4.8 ps
   at the fast corner and +14.5 ps at the slow corner in both modes, setup
   +6.1 ps at the slow corner, no failing hold endpoint.
+
+Own checks after the hold repair stage
+--------------------------------------
+
+On the final database built from ``13_hold_eco`` (files of a06f9bb; no
+flow file changed after it in this pass):
+
+- ``make flat-checks``: PASS. Flat timing passes in both modes at both
+  corners: setup +6.1 ps (func, slow), +77.5 ps (shift, slow); hold
+  +14.5 ps (slow) and +4.8 ps (fast) in both modes. Hierarchy skew passes:
+  engine mean arrivals from -27.6 to +27.7 ps of the top's mean (55.3 ps
+  apart), worst pair 104.9 ps at the slow corner. Excerpt in
+  ``runs/reports/flat_checks_eighth_pass.txt``. The flat rows of
+  ``signoff/pending`` are removed.
+- ``make sim-checks``: SIM CHECKS PASS. Both engine chains (2,568 flops
+  each) and the top's 18 chains shift; no control output of either level
+  is unknown after reset in Icarus.
+- ``make target-checks``: utilization, channels, pins, layers and SLVT
+  pass (engine 51.95%, SLVT 0.36% / 3.91% / 0.65%); its idle power step was
+  still running when this record was written.
+
+The top's layout picture ``runs/images/cme_top_route.png`` is now this
+top's routed database before fill (``make top-picture``, from
+``13_hold_eco``).
