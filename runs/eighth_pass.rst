@@ -273,3 +273,56 @@ flow file changed after it in this pass):
 The top's layout picture ``runs/images/cme_top_route.png`` is now this
 top's routed database before fill (``make top-picture``, from
 ``13_hold_eco``).
+
+Sign-off after the hold repair stage
+------------------------------------
+
+``make THREADS=8 top-gds top-abstract`` built the final database, its
+extraction, GDS and views from ``13_hold_eco`` (files of a06f9bb, where the
+``cme_top:slack`` row had been removed from ``signoff/pending`` before the
+run, so that sign-off itself decides), and ``signoff run
+signoff/cme_top.toml -j 8 --record`` checked it, with the engine's
+sixth-pass sign-off run linked beside its output folder for ``levels``:
+SIGNOFF PASS, 29 checks passed (not applicable: frozen, antenna, rebuilt,
+faults, record), 3,708 s for its DRC. Excerpt in
+``runs/reports/cme_top_signoff_eighth_pass.txt``; figures in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - seventh pass
+     - eighth pass, after the hold repair stage
+   * - setup, slow corner
+     - -20.3 ps, 15 endpoints
+     - +6.1 ps
+   * - hold, fast / slow corner
+     - +5.7 / +14.5 ps
+     - +4.8 / +14.5 ps
+   * - pins over 320 ps
+     - 12 / 7 / 3, worst 409 ps
+     - none; worst ``place6621/A`` 316.1 ps at the slow corner
+   * - clock pin slew, typical corner
+     - 55.8 ps
+     - 59.0 ps (limit 60)
+   * - port skew, slow corner
+     - 20.8 ps
+     - 21.0 ps
+   * - IR drop, VDD / VSS
+     - 1.08% / 0.90%
+     - 1.08% / 0.90%
+   * - power, typical corner
+     - 193.5 mW
+     - 193.5 mW
+   * - wire
+     - 509,266 um
+     - 508,957 um
+   * - checks passed
+     - 27, OPEN
+     - 29, PASS
+
+Together with the engine's SIGNOFF PASS of the sixth pass, both levels of
+the first stepping are signed off. This is not yet the issue's ``make
+signoff`` from a clean checkout: the top was built stage by stage from the
+sixth pass's routed database, and the final drop's top is not routed.

@@ -387,6 +387,17 @@ the macros.
      - 1,481 after the first iteration, 0 after the ninth; sign-off drc pass
      - 4,032.9 (flow); 3,850.3 (sign-off)
      - 13.7%
+   * - top eighth pass, hold repair stage
+     - eighth pass's ``12_route_eco``, stage of ``0c039c6``, eight threads
+     - top
+     - hold repair, detailed route of 4 nets, final, sign-off (SIGNOFF PASS)
+     - +6.1 (own extraction and sign-off)
+     - 0
+     - +14.5 / +4.8 (own extraction and sign-off)
+     - 0
+     - 235 after the first iteration, 0 after the twentieth; sign-off drc pass
+     - 3,850.5 (sign-off)
+     - 13.7%
    * - final drop top, route stage
      - ``97030dc``, eight threads
      - top

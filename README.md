@@ -15,34 +15,27 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the eighth pass of the first stepping (run records Seventh pass and
-Eighth pass). The engine is **signed off**: `signoff run
+This is the eighth pass of the first stepping (run record Eighth pass).
+Both levels of the first stepping are **signed off**: `signoff run
 signoff/cme_engine.toml` gave SIGNOFF PASS with 28 checks passed on the
-fourth pass's engine after its post-route stage (hold +8.2 ps at the fast
-corner, setup +27.8 ps, worst transition 265.6 ps; run record Engine
-sign-off, section Sixth pass). The design as a whole is **not signed off**.
-The top of this pass is the sixth pass's routed top repaired by the second
-version of the top's post-route stage (`flow/cme_top/route_eco.tcl`), which
-reads the routed extraction, moves the long nets between the strip and the
-middle channel to M7, drives the crossing nets from strong buffers, sizes
-weak drivers without moving a flop on a critical net, clocks two early port
-registers later, splits one clock pin's wire, repairs setup by sizing and
-hold by buffers, and routes only its 332 changed nets. Its `signoff run`
-passes `electrical` (no pin over the transition limit, worst 316.3 ps;
-seventh pass 12 up to 409 ps), setup (+6.6 ps at the slow corner; seventh
-pass -20.3 ps), `clocks` and `levels`, and misses hold by 1.7 ps at the fast
-corner on two paths into the register whose clock pin the stage buffered
-(run record Eighth pass). A hold repair stage on the routed database
-(`flow/cme_top/hold_eco.tcl`, `13_hold_eco`) now follows the post-route
-stage; on this top it added two hold buffers and routed four nets, and its
-own extraction reads hold +4.8 ps at the fast corner and setup +6.1 ps. Its
-top's sign-off run is the last one of this pass; until its result is in the
-run record, the figures below are those of the post-route stage's top, and
-the top's hold is not signed off. `make flat-checks` failed on the
-post-route stage's top on the same hold miss only; its shift mode now times
-the gated registers and counts port budgets from the same registers as
-sign-off. Every other open item stands in `signoff/pending` with its figure
-and cause.
+fourth pass's engine after its post-route stage (run record Engine
+sign-off, section Sixth pass), and `signoff run signoff/cme_top.toml` gave
+SIGNOFF PASS with 29 checks passed on the top of this pass (run record
+Eighth pass, files of a06f9bb). That top is the sixth pass's routed top
+repaired by the second version of the top's post-route stage
+(`flow/cme_top/route_eco.tcl`), which moves the long nets between the strip
+and the middle channel to M7 with strong drivers, sizes weak drivers
+without moving a flop on a critical net, clocks two early port registers
+later, splits one clock pin's wire and routes only its 332 changed nets,
+and then by the new hold repair stage (`flow/cme_top/hold_eco.tcl`), which
+added two hold buffers. At sign-off: setup +6.1 ps at the slow corner, hold
++4.8 ps at the fast corner, no pin over the transition limit (worst
+316.1 ps), clock pins up to 59.0 ps against 60 ps. `make flat-checks` and `make
+sim-checks` pass on the same top; `make target-checks` passed its layout
+and SLVT parts, and its idle power step had not ended when this was written. These runs were
+made stage by stage from the routed databases of earlier passes, not by one
+`make signoff` from a clean checkout, which is not yet done; the final drop
+is not signed off at the top, so release 1.0 is not made.
 
 To take those nets across the north row, the rows beside the north engines
 are removed and the global router is given M8 at no capacity. M7 then
@@ -87,16 +80,17 @@ eighth), so it has no routed database and no sign-off yet.
 | Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off, sixth pass |
 | Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 27.1 ps; all pins up to 265.6 ps | same run |
 | Channels between engines | at most 12 um | 10.32 um across, 10.09 um between the rows | top floorplan log, files of 925814a |
-| Top setup and hold at sign-off | met | setup +6.6 ps (slow); hold -1.7 ps at the fast corner on 2 endpoints (open), +14.5 ps at the slow corner | top sign-off, eighth pass (post-route stage of 43ba6cd, records 9c7c086) |
-| Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 59.0 ps; all pins up to 316.3 ps (pass) | top sign-off, eighth pass |
-| Top port register skew | at most 45.45 ps | 21.1 ps (pass) | top sign-off, eighth pass |
-| Top IR drop, LVS, routing, DRC | see `signoff/cme_top.limits.toml` | IR 1.08% (VDD) and 0.90% (VSS) against 2%; LVS and routing pass; DRC pass | top sign-off, eighth pass |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run signoff/cme_top.toml --record`, eighth pass, files of a06f9bb |
+| Top setup and hold at sign-off | met | setup +6.1 ps (slow); hold +4.8 ps at the fast corner, +14.5 ps at the slow corner | same run |
+| Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 59.0 ps; all pins up to 316.1 ps | same run |
+| Top port register skew | at most 45.45 ps | 21.0 ps | same run |
+| Top IR drop, LVS, routing, DRC | see `signoff/cme_top.limits.toml` | IR 1.08% (VDD) and 0.90% (VSS) against 2%; LVS and routing pass; DRC pass | same run |
 | SLVT share of cells | at most 35% | 0.36% in the engine, 3.92% in the top, 0.65% in all | `make target-checks`, seventh pass (files of b42275f) |
 | Idle power over full load | at most 15% | 13.63% slow, 7.28% typical, standard cells of the flat final netlists (SRAMs excluded) | `make target-checks`, seventh pass (files of b42275f) |
 | Layout targets (utilization, channels, pins, orientation, layers, supply pins) | as planned | 15 of 15 pass (engine 51.95%) | `make target-checks`, seventh pass (files of b42275f) |
-| Flat timing of the top with eight engines | met | setup +6.6 ps (func, slow); hold -1.7 ps at the fast corner in both modes (2 endpoints, open), +14.5 ps at the slow corner | `make flat-checks`, eighth pass (post-route stage of 43ba6cd, flat check of 568b535) |
-| Skew across the hierarchy | engine means within 144.6 ps, pairs within 190 ps | engine means within 55.3 ps, worst pair 104.9 ps (slow corner) | `make flat-checks`, eighth pass |
-| Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks`, seventh pass (files of b42275f) |
+| Flat timing of the top with eight engines | met | pass: setup +6.1 ps (func, slow); hold +4.8 ps (fast) and +14.5 ps (slow) in both modes | `make flat-checks`, eighth pass, files of a06f9bb |
+| Skew across the hierarchy | engine means within 144.6 ps, pairs within 190 ps | engine means within 55.3 ps, worst pair 104.9 ps (slow corner) | `make flat-checks`, eighth pass, files of a06f9bb |
+| Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks`, eighth pass, files of a06f9bb |
 | Engine bench mutants | 85% and 70% | 28 of 30, 19 of 20 | `signoff run --only ...,mutants`, a8526b7 |
 | Top bench mutants | 85% and 70% | 26 of 30, 17 of 20 (crossing survivors 20, 22, 102 open, run record Mutants) | `signoff run --only ...,mutants`, a8526b7 |
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
@@ -118,8 +112,9 @@ pass). The fifth pass runs the fill intake's control registers on the free
 clock at 17f311b, since their gate's enable missed setup by 129.9 ps in the
 strip floorplan's trial (run record Fifth pass).
 
-Open at this pass (each in `signoff/pending` with its figure): the top's
-hold miss at the fast corner, which sign-off and the flat check both read. The engine's 34,845 cells
+Open at this pass: no sign-off item of the first stepping (`signoff/pending`
+is empty); not done are one `make signoff` from a clean checkout, the final
+drop's top (not routed) and release 1.0. The engine's 34,845 cells
 at `PIXELS = 2` stand as the corrected planned size, about 35,000 an engine
 and 296,000 in all (see `runs/engine_sizing.rst`).
 
