@@ -266,9 +266,11 @@ flow file changed after it in this pass):
 - ``make sim-checks``: SIM CHECKS PASS. Both engine chains (2,568 flops
   each) and the top's 18 chains shift; no control output of either level
   is unknown after reset in Icarus.
-- ``make target-checks``: utilization, channels, pins, layers and SLVT
-  pass (engine 51.95%, SLVT 0.36% / 3.91% / 0.65%); its idle power step was
-  still running when this record was written.
+- ``make target-checks``: PASS. Utilization, channels, pins, layers and
+  SLVT pass (engine 51.95%, SLVT 0.36% of the engine's cells, 3.91% of the
+  top's own, 0.65% of the whole block); idle over full-load power of the
+  standard cells 13.64% at the slow corner (10.475 over 76.813 mW) and
+  7.28% at the typical corner (6.439 over 88.466 mW), limit 15%.
 
 The top's layout picture ``runs/images/cme_top_route.png`` is now this
 top's routed database before fill (``make top-picture``, from

@@ -30,9 +30,8 @@ later, splits one clock pin's wire and routes only its 332 changed nets,
 and then by the new hold repair stage (`flow/cme_top/hold_eco.tcl`), which
 added two hold buffers. At sign-off: setup +6.1 ps at the slow corner, hold
 +4.8 ps at the fast corner, no pin over the transition limit (worst
-316.1 ps), clock pins up to 59.0 ps against 60 ps. `make flat-checks` and `make
-sim-checks` pass on the same top; `make target-checks` passed its layout
-and SLVT parts, and its idle power step had not ended when this was written. These runs were
+316.1 ps), clock pins up to 59.0 ps against 60 ps. `make flat-checks`, `make
+sim-checks` and `make target-checks` pass on the same top. These runs were
 made stage by stage from the routed databases of earlier passes, not by one
 `make signoff` from a clean checkout, which is not yet done; the final drop
 is not signed off at the top, so release 1.0 is not made.
@@ -85,9 +84,9 @@ eighth), so it has no routed database and no sign-off yet.
 | Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 59.0 ps; all pins up to 316.1 ps | same run |
 | Top port register skew | at most 45.45 ps | 21.0 ps | same run |
 | Top IR drop, LVS, routing, DRC | see `signoff/cme_top.limits.toml` | IR 1.08% (VDD) and 0.90% (VSS) against 2%; LVS and routing pass; DRC pass | same run |
-| SLVT share of cells | at most 35% | 0.36% in the engine, 3.92% in the top, 0.65% in all | `make target-checks`, seventh pass (files of b42275f) |
-| Idle power over full load | at most 15% | 13.63% slow, 7.28% typical, standard cells of the flat final netlists (SRAMs excluded) | `make target-checks`, seventh pass (files of b42275f) |
-| Layout targets (utilization, channels, pins, orientation, layers, supply pins) | as planned | 15 of 15 pass (engine 51.95%) | `make target-checks`, seventh pass (files of b42275f) |
+| SLVT share of cells | at most 35% | 0.36% in the engine, 3.91% in the top, 0.65% in all | `make target-checks`, eighth pass, files of a06f9bb |
+| Idle power over full load | at most 15% | 13.64% slow, 7.28% typical, standard cells of the flat final netlists (SRAMs excluded) | `make target-checks`, eighth pass, files of a06f9bb |
+| Layout targets (utilization, channels, pins, orientation, layers, supply pins) | as planned | 15 of 15 pass (engine 51.95%) | `make target-checks`, eighth pass, files of a06f9bb |
 | Flat timing of the top with eight engines | met | pass: setup +6.1 ps (func, slow); hold +4.8 ps (fast) and +14.5 ps (slow) in both modes | `make flat-checks`, eighth pass, files of a06f9bb |
 | Skew across the hierarchy | engine means within 144.6 ps, pairs within 190 ps | engine means within 55.3 ps, worst pair 104.9 ps (slow corner) | `make flat-checks`, eighth pass, files of a06f9bb |
 | Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks`, eighth pass, files of a06f9bb |
