@@ -328,3 +328,8 @@ Together with the engine's SIGNOFF PASS of the sixth pass, both levels of
 the first stepping are signed off. This is not yet the issue's ``make
 signoff`` from a clean checkout: the top was built stage by stage from the
 sixth pass's routed database, and the final drop's top is not routed.
+
+Not run in this pass: ``make top-handoff`` on this top (the hand-off views
+in ``runs/handoff.rst`` are the seventh pass's), ``make signoff`` from a
+clean checkout, and any run of the final drop's top past its eighth
+detailed-route iteration.
