@@ -228,3 +228,32 @@ SDCs passed their check in a fresh session::
 The engine's hand-off views are those of the sixth pass, since the engine
 did not change. The final drop's rules were not run, since its top has no
 routed database.
+
+
+Eighth pass
+-----------
+
+``make THREADS=4 top-handoff`` ran on the signed-off top of the eighth pass
+(the hold repair stage's top, files of a06f9bb, the same ``final.gds``,
+``final.v``, ``final.spef`` and views that its sign-off run read; run record
+Eighth pass) at 98596d0, whose flow files are those of a06f9bb. The four
+sessions took 8 min. Both written SDCs passed their check in a fresh
+session::
+
+    Port delays of clk count from center_cost[7]_reg/CLK
+    Port delays of ring_clk count from ring_lambda[13]_reg/CLK
+    5440 of 81915 pins lie on no timed path
+    PASS: .../cme_top_func.sdc times cme_top exactly as func mode's source constraints do (82257 figures)
+    Port delays of ring_clk count from u_cdc_config.ring_pending_q_reg/CLK
+    Port delays of clk count from config_lambda[12]_reg/CLK
+    73889 of 81915 pins lie on no timed path
+    PASS: .../cme_top_shift.sdc times cme_top exactly as shift mode's source constraints do (82257 figures)
+
+The top's hand-off folder (662 MB) now holds the signed-off top. The
+engine's hand-off views are still those of the sixth pass, built from the
+signed-off engine, which has not changed; ``make engine-handoff`` found
+nothing to do. The shift SDC still counts ``clk``'s port delays from an
+ungated register (``config_lambda[12]_reg``), since the hand-off sessions
+read the shift SDC without holding the clock gates' SE pins at 0, unlike
+``make flat-checks`` since the eighth pass (see Shift mode and Open above).
+The final drop's rules were not run: its top has no routed database.
