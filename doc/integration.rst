@@ -14,8 +14,9 @@ The block comes in two revisions. The first stepping scores every pair with
 the distance-weighted average. The final drop adds the difference-weighted
 mask mode (COMPOUND_DIFFWTD), selected by one bit on the register ring. Both
 revisions have the same outline, pins and supply grid, so either one fits the
-same place on the chip. Neither revision is signed off, and the final drop
-has no layout yet (see Sign-off status).
+same place on the chip. The first stepping is signed off at both levels.
+The final drop's engine is signed off, but its top is not routed yet, so the
+final drop is not signed off (see Sign-off status).
 
 Hand-off views
 --------------
@@ -25,6 +26,14 @@ into ``build/handoff/cme_top/`` and ``build/handoff/cme_engine/``. If a
 level's build is out of date, it runs that level's layout flow first, which
 takes hours. The top's views are the ones you place. The engine's views let
 you time the block flat and check its layout across the partition boundary.
+
+The first stepping's views come from its signed-off levels. The top's were
+built by ``make top-handoff`` from the signed-off top of the eighth pass
+(files of a06f9bb), the same files that its sign-off read, and the engine's
+from the signed-off engine of the sixth pass (run record Hand-off views,
+sections Sixth pass and Eighth pass). Every written SDC of both levels
+passed its check. The final drop's views have not been built
+(``make diffwtd-handoff``), because its top has no routed database.
 
 .. list-table::
    :header-rows: 1
@@ -46,11 +55,17 @@ you time the block flat and check its layout across the partition boundary.
      - ``cme_top.v``, the routed netlist with the engines as instances of ``cme_engine``
      - ``cme_engine.v``, the routed netlist of one engine
    * - SPEF
-     - ``cme_top.spef``, the top's own nets up to the engine pins
-     - ``cme_engine.spef``, the nets inside one engine
+     - ``cme_top.spef``, the top's own nets up to the engine pins, and a copy for each corner (``cme_top_slow.spef``, ``cme_top_typical.spef``, ``cme_top_fast.spef``)
+     - ``cme_engine.spef``, the nets inside one engine, and a copy for each corner
    * - SDC
-     - ``cme_top.func.sdc``, ``cme_top.shift.sdc`` and ``cme_top.common.sdc``
-     - ``cme_engine.func.sdc``, ``cme_engine.shift.sdc`` and ``cme_engine.common.sdc``
+     - ``cme_top_func.sdc`` and ``cme_top_shift.sdc``, which read alone, and the source files in ``constraints/``
+     - ``cme_engine_func.sdc`` and ``cme_engine_shift.sdc``, and the source files in ``constraints/``
+   * - Database
+     - ``cme_top.odb`` and ``cme_top.def``, the final routed and filled database
+     - ``cme_engine.odb`` and ``cme_engine.def``
+   * - Pins and outline
+     - ``cme_top.pins`` and ``cme_top.outline``, the files that both revisions are built from
+     - ``cme_engine.pins`` and ``cme_engine.outline``
 
 Note the following before you use them:
 
@@ -59,30 +74,54 @@ Note the following before you use them:
   on every input pin (see Pins). The shift mode can be timed only from the
   netlist, the SPEF and the shift SDC.
 * The SPEF is one extraction with the kit's single rule set, used at every
-  corner.
+  corner. The corner files are copies of it, so wire variation between
+  corners is not modelled (run record Hand-off views, section SPEF).
 * The kit has no layout of the ``fakeram_256x64`` macro, so its 32 instances
   (four in each engine) are empty cells in both GDS files. You must merge the
   macro's layout, or keep it as a black box, in your own stream-out.
 * The kit gives the macro one typical timing view, which the engine's SDC
   widens by 10% at every corner. Paths that touch the SRAMs are therefore
   estimates.
-* Each level's func and shift SDC reads the common file beside it, and the
-  common file sources ``/opt/signoff/sdc.tcl`` of the sign-off installation
-  for the procedure ``at_mean_arrival``, which is not among the hand-off
-  files. The port delays count from the mean clock arrival at the level's
-  registers, which that procedure finds.
-* Take the top's views and the engine's views from the same build. The top's
-  clock tree is sized from the engine view (see Clocks), so a top built
-  against one engine does not fit another.
+* The port delays of each written SDC count from the clock pin of one
+  register of that level's netlist, the one nearest the mean clock arrival
+  at all three corners, so the file fits only the build it came from. The
+  top's func SDC counts from ``center_cost[7]_reg`` on ``clk`` and from
+  ``ring_lambda[13]_reg`` on ``ring_clk``. The rule writes each file with
+  ``write_sdc`` and then checks in a fresh session that it times the
+  hand-off netlist exactly as the source constraints do (run record Hand-off
+  views, sections Written constraints, Comparison and Eighth pass). The
+  source files need the sign-off installation's ``/opt/signoff/sdc.tcl``,
+  which is not among the hand-off files, and are included for their
+  comments.
+* The shift SDCs count the port delays of ``clk`` from an ungated register
+  (``config_lambda[12]_reg`` at the top). In the shift mode
+  ``test_mode`` holds the SE pin of every clock gate at 1, OpenSTA then passes
+  no clock through the gates, and the hand-off sessions do not hold those
+  pins at 0. Sign-off and ``make flat-checks`` count from the same registers
+  as in the functional mode. With the ungated reference, the flat check read
+  -24.9 ps of hold from ``fill_valid`` on the seventh pass's top at the slow
+  corner, where sign-off's shift mode passed (run record Eighth pass, section
+  Flat check's shift mode). Allow for this when you time scan shift with the
+  hand-off SDC.
+* Take the top's views and the engine's views from the same hand-off. The
+  top's clock tree is sized from the engine view (see Clocks), so a top built
+  against one engine does not fit another. The signed-off top was built
+  against the views of the fourth pass's engine and was signed off and timed
+  flat with the views of the same engine after its post-route repair, whose
+  pins and abstract are unchanged (run record Sixth pass, section Top
+  sign-off).
 
 To time the block flat, link ``cme_top.v`` with ``cme_engine.v`` for all
 eight instances, read the top's SPEF and then the engine's SPEF once for each
 instance with its instance path. The run record Flat timing across the
 hierarchy, section Setup of the flat session, gives what else a flat session
-needs: the mean clock arrival must be taken over the top's own registers
-only, the SPEF files must be read again after the SDC, and the SRAM derate of
-the engine's SDC must be set by hand, because the top's SDC has none.
-``make flat-checks`` does all of this.
+needs: the SPEF files must be read again after the SDC, and the SRAM derate
+of the engine's SDC must be set by hand, because the top's SDC has none. If
+you read the source SDC instead of the written one, its mean clock arrival
+must be taken over the top's own registers only. In the shift mode, hold the SE pin of every clock gate at 0 before you read the
+SDC, or the gated registers, the SRAMs among them, are not timed (run record
+Eighth pass, section Flat check's shift mode). ``make flat-checks`` does all
+of this.
 
 Pins
 ----
@@ -184,8 +223,11 @@ engine's clock tree, which the engine's Liberty gives as its minimum and
 maximum clock tree paths. The top clocks its own registers at the mean of the
 engines' register arrivals and reaches that mean through a line of delay
 buffers at the root of its own branch. Its flow sizes that line from the two
-clock tree paths of the engine view. The figures are those of the
-specification, section Clock insertion at the top:
+clock tree paths of the engine view. The first five figures below are those
+of the specification, section Clock insertion at the top. They come from the
+routed engine of the fourth pass, before its post-route repair, and from a
+top built with that engine's views, at its post-tree repair stage
+(``10_eco``). No run record gives them for the signed-off engine and top.
 
 .. list-table::
    :header-rows: 1
@@ -195,26 +237,32 @@ specification, section Clock insertion at the top:
      - Value
    * - Engine clock tree paths, rising edge at the slow corner, routed engine of the fourth pass
      - 272.4 ps and 357.9 ps
-   * - Engines' mean register arrival behind their clock pins
+   * - Engines' mean register arrival behind their clock pins, from those paths
      - 315.2 ps
-   * - Clock at the engine pins, top built from the current flow
+   * - Clock at the engine pins, top at ``10_eco`` with the fourth pass's engine views
      - 263 ps to 365 ps
    * - Engines' mean register arrival from the top's ``clk`` pin, same top
      - 654 ps
    * - Delay line before the top's own registers, same top
      - 18 buffers, 448 ps from the clock port
+   * - Mean register arrival behind the clock pin of the signed-off engine, slow, typical and fast corners (run record Engine sign-off, section Sixth pass, port skew lines)
+     - 334.8 ps, 244.0 ps and 193.6 ps
+   * - Each engine's mean register arrival against the top's, signed-off top at the slow corner (run record Eighth pass, section Own checks after the hold repair stage)
+     - -27.6 ps to +27.7 ps
 
 The port budgets count from the mean arrival at the top's registers, so
 your registers at the stream ports must be clocked together with the block's
 registers, not with its ``clk`` pin. Treat the ``clk`` pin as one sink whose
 insertion delay is the top Liberty's clock tree path, and let your clock tree
-reach it earlier than your own registers by that amount. The last routed top
-(third pass, files of b01f6fd) had its mean clock arrival, from which the
-port budgets count, at 684.4 ps at the slow corner, 512.9 ps at the typical
-corner and 416.2 ps at the fast corner (run record Top sign-off, port skew
-lines). No run record states the clock tree paths of a routed top's Liberty,
-or the insertion of ``ring_clk``, so read them from the views that you
-receive.
+reach it earlier than your own registers by that amount. In the signed-off
+top (eighth pass, files of a06f9bb) the mean clock arrival at the registers,
+from which the port budgets count, is 667.4 ps at the slow corner, 498.2 ps
+at the typical corner and 402.6 ps at the fast corner on ``clk``, and
+151.9 ps, 109.9 ps and 86.9 ps on ``ring_clk``. Every port register is
+within 21.0 ps of it (port skew lines of the sign-off in run record Eighth
+pass, section Sign-off after the hold repair stage). No run record states
+the clock tree paths of the signed-off top's Liberty, so read them from the
+views that you receive.
 
 Keep both clocks running while the block is idle. The block gates its own
 clocks, and a ring write made in idle reaches the core only while ``clk``
@@ -421,15 +469,17 @@ The drop in your grid up to the M9 pins is outside that figure.
      - M9 straps
      - Its M9 pins
      - 2%
-     - 1.10% on VDD and 0.97% on VSS (run record Top sign-off, third pass)
+     - 1.08% on VDD and 0.90% on VSS (run record Eighth pass, section Sign-off after the hold repair stage)
    * - ``cme_engine``
      - M6 straps
      - The top's M7 crossings, 154 for VDD and 132 for VSS (run record Second pass)
      - 1%
-     - Passes, and the run record gives no figure (run record Engine sign-off, fourth pass)
+     - Passes, and the run record gives no figure (run record Engine sign-off, section Sixth pass)
 
-The final drop keeps the same grid at both levels. Its drop has not been
-analyzed, because it has no layout yet.
+The final drop keeps the same grid at both levels. Its engine passes the
+drop check of its sign-off (run record Sixth pass, section Final drop's
+engine). The drop of its top has not been analyzed, because the top is not
+routed yet.
 
 Scan
 ----
@@ -460,10 +510,13 @@ Chains stay within one clock domain, and the synchronizers are not scanned.
 
 Hold ``scan_en`` and ``test_mode`` at 0 in functional operation. Chains 2
 to 17 reach the engines only while ``test_mode`` is 1, so their outputs read
-0 in functional operation. In the routed netlists of the third pass each
-engine chain holds 2,568 flops and the top's two chains 4,195 flops together
-(run record Third pass). The final drop adds flops at both levels, so its
-chains are longer, and their lengths are not known until its layout is built.
+0 in functional operation. In the signed-off netlists each engine chain
+holds 2,568 flops, and all 18 chains shift (run record Eighth pass, section
+Own checks after the hold repair stage). That record gives no count for the
+top's own two chains, which held 4,203 flops together in the seventh pass's
+top (run record Seventh pass, section Own checks on the repaired top). The
+final drop adds flops at both levels, so its chains are longer. No run
+record gives their lengths.
 
 Revisions
 ---------
@@ -472,8 +525,9 @@ The final drop is the first stepping's RTL with a patch applied, built with
 the same floorplan, outline and pin scripts (specification, section
 Revisions). Nothing moves at the pins of either level, and the top's ports
 are the same ports. Its sign-off configurations hold ports, pins, pin order
-and outline to the first stepping's routed databases, a check that has not
-run yet, since the final drop has no layout.
+and outline to the first stepping's routed databases. The engine's check
+passed with 0 changes (run record Sixth pass, section Final drop's engine).
+The top's has not run, because the final drop's top is not routed yet.
 
 .. list-table::
    :header-rows: 1
@@ -501,8 +555,8 @@ run yet, since the final drop has no layout.
      - 34,849 and 16,474
      - 36,232 and 16,630
    * - Layout
-     - Routed to GDS at both levels
-     - Not built
+     - Routed to GDS and signed off at both levels
+     - Engine routed to GDS and signed off, top not routed
 
 The cycle counts come from the run record Final drop function checks, and
 the cell counts from the run record Final drop synthesis. In the final drop
@@ -515,8 +569,9 @@ stepping's engine views cannot stand in for them.
 Layout figures
 --------------
 
-The figures below are those of the first stepping. The final drop has no
-layout, so none of them has been measured for it.
+The figures below are those of the first stepping. The final drop's engine
+has the same outline and pins. Its top is not routed, so none of the top's
+figures has been measured for the final drop.
 
 .. list-table::
    :header-rows: 1
@@ -541,18 +596,19 @@ layout, so none of them has been measured for it.
    * - Channels between engines
      - 10.092 um to 10.320 um
      -
-     - Third pass
+     - Seventh pass, section Own checks on the repaired top
    * - Skew across the hierarchy, slow corner
-     - Engine means within 38.7 ps of the top's (limit 144.6 ps), worst register pair 149.3 ps (limit 190 ps)
+     - Engine means within 27.7 ps of the top's and 55.3 ps of each other (limit 144.6 ps from the top's), worst register pair 104.9 ps (limit 190 ps)
      -
-     - Third pass
+     - Eighth pass, section Own checks after the hold repair stage
 
 Sign-off status
 ---------------
 
-The design is not signed off at either level, in either revision. Every open
-item of the first stepping stands in ``signoff/pending`` with its figure and
-cause. The latest whole ``signoff run`` of each level ended OPEN:
+The first stepping is signed off at both levels. Each level's ``signoff
+run`` gave SIGNOFF PASS, the project's own checks pass on the signed-off top
+with its eight engines, and ``signoff/pending`` holds no item. The final
+drop's engine is signed off, and its top is not.
 
 .. list-table::
    :header-rows: 1
@@ -560,31 +616,46 @@ cause. The latest whole ``signoff run`` of each level ended OPEN:
 
    * - Level
      - Run
-     - Open
+     - Result
    * - ``cme_engine``, first stepping
-     - Files of f638a92, 26 checks passed (run record Engine sign-off, section Fourth pass)
-     - Hold -1.3 ps at the fast corner on one scan path (``slack``). At the fast corner 15 pins over the transition limit, up to 333 ps, all on one net (``electrical``).
+     - ``signoff run signoff/cme_engine.toml --record``, files of f638a92 with the post-route stage of 35dedf1 (run record Engine sign-off, section Sixth pass)
+     - SIGNOFF PASS, 28 checks passed. Setup +27.8 ps at the slow corner, hold +8.2 ps at the fast corner, worst transition 265.6 ps, port skew 40.1 ps against 45.45 ps, 23.33 mW.
    * - ``cme_top``, first stepping
-     - Files of b01f6fd with the engine of 1706672, 24 checks passed (run record Top sign-off)
-     - Setup -57.0 ps into ``u_engine_7/rst_n`` and -24.0 ps from ``rst_n`` to ``res_valid`` at the slow corner, and hold -9.1 ps at the fast corner at the result outputs (``slack``). Port skew 64.6 ps against 45.45 ps at the slow corner, and clock pin slew 114.9 ps against 60 ps at the typical corner (``clocks``). At the slow corner 343 pins over the transition limit, up to 496 ps (``electrical``). The engine's run below it is OPEN (``levels``).
-   * - Both levels, final drop
-     - ``signoff run --only lock,design,bench,coverage,mutants``, engine at 8aad9ad and top at b0fed16 (run record Final drop function checks)
-     - These checks pass. Equivalence, crossings, gate simulation, timing and every layout check have not run.
+     - ``signoff run signoff/cme_top.toml --record``, files of a06f9bb with the engine above (run record Eighth pass, section Sign-off after the hold repair stage)
+     - SIGNOFF PASS, 29 checks passed. Setup +6.1 ps at the slow corner, hold +4.8 ps at the fast corner and +14.5 ps at the slow corner, no pin over 320 ps (worst 316.1 ps), clock pins up to 59.0 ps against 60 ps, port skew 21.0 ps, IR drop 1.08% on VDD and 0.90% on VSS, 193.5 mW.
+   * - ``cme_top``, first stepping, own checks
+     - ``make flat-checks``, ``make sim-checks`` and ``make target-checks``, files of a06f9bb (run record Eighth pass, section Own checks after the hold repair stage)
+     - All pass. Flat timing gives setup +6.1 ps at the slow corner and hold +4.8 ps at the fast corner. Engine means are within 55.3 ps of each other, and the worst register pair is 104.9 ps apart.
+   * - ``cme_engine``, final drop
+     - ``signoff run signoff/cme_engine_diffwtd.toml --record`` (run record Sixth pass, section Final drop's engine)
+     - SIGNOFF PASS, 29 checks passed, ``frozen`` among them with 0 changes of ports, pins, pin order and outline. Setup +46.0 ps, hold +7.6 ps.
+   * - ``cme_top``, final drop
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at b0fed16 (run record Final drop function checks)
+     - These checks pass. The top is not routed yet and has no sign-off.
 
-Note also these limits of what you receive:
+The following remains open:
 
-* The top of the third pass was built and run through sign-off with the
-  third pass's engine (files of 1706672), not with the engine of the fourth
-  pass. No top has been routed to the end with the fourth pass's engine, or
-  with the RTL and flow changes made for the third pass's misses (run records
-  Fourth pass and Fifth pass). A view set from ``make handoff`` is that of
-  the builds in ``build/``, and the run records name the files that each
-  build came from.
-* Flat timing of the third pass's top with its eight engines fails: setup
-  -100.5 ps in the functional mode at the slow corner, hold -9.1 ps at the
-  fast corner, and setup -24.0 ps in scan shift (run record Third pass).
-* The Makefile has no rule yet for the final drop's layout or for its
-  hand-off views. ``make handoff`` gives the first stepping's views only.
+* The final drop's top is not routed and not signed off yet. No hand-off
+  views of the final drop have been built (``make diffwtd-handoff``), so the
+  views you receive are the first stepping's. No run record gives the
+  project's own checks on the final drop, and its idle power with
+  COMPOUND_TYPE on and off has not been measured (run record Sixth pass,
+  section Final drop's engine).
+* ``make signoff`` has not been run from a clean checkout. Both signed-off
+  levels were built stage by stage from the routed databases of earlier
+  passes (run records Sixth pass, section Engine post-route repair, and
+  Eighth pass, section Sign-off after the hold repair stage). Some of the
+  top's stages ran on four threads where ``make`` uses eight, so it is not
+  known that a clean run repeats them exactly (run record Sixth pass,
+  section Open).
+* Release 1.0 has not been made.
+* The hand-off shift SDC counts the port delays of ``clk`` from an ungated
+  register, unlike sign-off (see Hand-off views and run record Hand-off
+  views, section Eighth pass).
+* The top's mutant survivors 20, 22 and 102, in the ring's configuration and
+  status crossings, stay open. They break the crossings' handshake rule,
+  which no bench that sign-off accepts can check (run record Mutant runs,
+  section The cost port and the crossing handshakes).
 * The function checks of the final drop cannot see a mode lost in the first
   configuration transfer after ``rst_n``, because the core receives the
   configuration twice after each core reset and the second transfer restores
