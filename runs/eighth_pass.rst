@@ -325,11 +325,11 @@ faults, record), 3,708 s for its DRC. Excerpt in
      - 29, PASS
 
 Together with the engine's SIGNOFF PASS of the sixth pass, both levels of
-the first stepping are signed off. This is not yet the issue's ``make
-signoff`` from a clean checkout: the top was built stage by stage from the
+the first stepping are signed off. This is not yet one ``make signoff``
+from a clean checkout: the top was built stage by stage from the
 sixth pass's routed database, and the final drop's top is not routed.
 
-Not run in this pass: ``make top-handoff`` on this top (the hand-off views
-in ``runs/handoff.rst`` are the seventh pass's), ``make signoff`` from a
+Not run in this pass: ``make top-handoff`` on this top (run afterwards, see
+the run record Hand-off views, section Eighth pass), ``make signoff`` from a
 clean checkout, and any run of the final drop's top past its eighth
 detailed-route iteration.
