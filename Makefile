@@ -7,6 +7,16 @@ SHELL := /bin/bash
 FLOW_DIR := $(CURDIR)/flow
 BUILD := $(CURDIR)/build
 THREADS ?= 8
+
+# Thread pins of the routing stages. The detailed router's result depends on
+# its thread count, so each stage below runs on the count that built the
+# signed-off database of its level, whatever THREADS is, and a rebuild from a
+# clean checkout gives the same database. The final drop's engine was built
+# on four threads throughout.
+THREADS_cme_engine_12_route_eco := 4
+THREADS_cme_engine_diffwtd := 4
+THREADS_cme_top_12_route_eco := 7
+stage_threads = $(or $(THREADS_$(1)_$(2)),$(THREADS_$(1)),$(THREADS))
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the flow installation that holds platforms/asap7)
 endif
@@ -63,7 +73,7 @@ define openroad_stage
 	@mkdir -p $(1)/logs
 	@echo "Running $(notdir $(3)) for $(2), log in $(1)/logs/$(4).log"
 	@BLOCK_BUILD=$(1) DESIGN=$(2) FUNC_SDC=$(5) SHIFT_SDC=$(6) CHECK_SDC=$(7) \
-	  MACRO_LEFS='$(MACRO_LEFS_$(notdir $(1)))' MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(notdir $(1)))' \
+	  THREADS=$(call stage_threads,$(notdir $(1)),$(4)) MACRO_LEFS='$(MACRO_LEFS_$(notdir $(1)))' MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(notdir $(1)))' \
 	  MACRO_LIBS_fast='$(MACRO_LIBS_fast_$(notdir $(1)))' MACRO_LIBS_typical='$(MACRO_LIBS_typical_$(notdir $(1)))' \
 	  $(OPENROAD) -exit -no_init -no_splash $(3) > $(1)/logs/$(4).log 2>&1 \
 	  || { tail -20 $(1)/logs/$(4).log; exit 1; }
