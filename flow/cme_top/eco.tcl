@@ -68,11 +68,17 @@ connect_supplies
 
 # Repair hold on the chains in the shift mode. OpenSTA passes no edge through
 # an ICG whose SE is held at 1, so the gates' own SE pins are held at 0 and
-# the clock reaches the gated registers, whose SE stays at 1.
-read_constraints $shift_sdc
-set_propagated_clock [all_clocks]
+# the clock reaches the gated registers, whose SE stays at 1. They are held
+# before the SDC is read, since it chooses its reference register from the
+# clock arrivals as it is read. Held after it, the reference was an early
+# ungated register, and the final drop's top took 1,121 hold buffers here
+# for misses that sign-off's shift mode does not have. Its routed fill_data
+# paths then ran through up to 16 hold buffers and missed setup by up to
+# 116.6 ps (run record Ninth pass).
 suppress_message STA 1521
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+read_constraints $shift_sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 connect_supplies

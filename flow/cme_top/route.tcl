@@ -78,10 +78,13 @@ report_stage_timing 11_route.skewed
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 6 -max_buffer_percent 60
-read_constraints $shift_sdc
-set_propagated_clock [all_clocks]
+
+# Hold the gates' SE pins at 0 before the shift SDC is read, as in the
+# placed repair
 suppress_message STA 1521
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+read_constraints $shift_sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 6 -max_buffer_percent 60
 read_constraints $func_sdc
