@@ -8,14 +8,13 @@ FLOW_DIR := $(CURDIR)/flow
 BUILD := $(CURDIR)/build
 THREADS ?= 8
 
-# Thread pins of the routing stages. The detailed router's result depends on
-# its thread count, so each stage below runs on the count that built the
-# signed-off database of its level, whatever THREADS is, and a rebuild from a
+# Thread pins of the engines' routing stages. The detailed router's result
+# depends on its thread count, so each stage below runs on the count that
+# built the signed-off engine, whatever THREADS is, and a rebuild from a
 # clean checkout gives the same database. The final drop's engine was built
-# on four threads throughout.
+# on four threads throughout. The tops run on THREADS.
 THREADS_cme_engine_12_route_eco := 4
 THREADS_cme_engine_diffwtd := 4
-THREADS_cme_top_12_route_eco := 7
 stage_threads = $(or $(THREADS_$(1)_$(2)),$(THREADS_$(1)),$(THREADS))
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the flow installation that holds platforms/asap7)
