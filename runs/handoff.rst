@@ -257,3 +257,22 @@ ungated register (``config_lambda[12]_reg``), since the hand-off sessions
 read the shift SDC without holding the clock gates' SE pins at 0, unlike
 ``make flat-checks`` since the eighth pass (see Shift mode and Open above).
 The final drop's rules were not run: its top has no routed database.
+
+
+Ninth pass
+----------
+
+``make THREADS=4 diffwtd-engine-handoff`` ran at a86029d on the final
+drop's signed-off engine (run record Sixth pass, section Final drop's
+engine). The four sessions took 9 min. Both written SDCs passed their check
+in a fresh session::
+
+    Port delays of clk count from u_interp_v.g_lane[0].g_tap[7].u_tap.data[10]_reg/CLK
+    5937 of 132796 pins lie on no timed path
+    PASS: .../cme_engine_func.sdc times cme_engine exactly as func mode's source constraints do (133058 figures)
+    Port delays of clk count from fill_valid_q_reg/CLK
+    126217 of 132796 pins lie on no timed path
+    PASS: .../cme_engine_shift.sdc times cme_engine exactly as shift mode's source constraints do (133058 figures)
+
+The final drop top's rule was not run, since that top has no routed
+database from the current flow.

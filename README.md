@@ -15,7 +15,7 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the eighth pass of the first stepping (run record Eighth pass).
+This is the ninth pass (run records Eighth pass and Ninth pass).
 Both levels of the first stepping are **signed off**: `signoff run
 signoff/cme_engine.toml` gave SIGNOFF PASS with 28 checks passed on the
 fourth pass's engine after its post-route stage (run record Engine
@@ -51,11 +51,15 @@ Its engine is built to GDS by `make diffwtd-engine` in the first stepping's
 outline and pins (53.4% utilization after routing) and is signed off:
 `signoff run signoff/cme_engine_diffwtd.toml` gave SIGNOFF PASS with 29
 checks passed, `frozen` among them (no change of ports, pins, pin order or
-outline against the first stepping's engine). The final drop's top reached
-the same 33 violations after eight detailed-route iterations in both the
-seventh and the eighth pass; neither route finished (killed for memory in
-the seventh, stopped to leave memory to the first stepping's top in the
-eighth), so it has no routed database and no sign-off yet.
+outline against the first stepping's engine). The final drop's top was routed
+to the end in the ninth pass (no violation after 4 h 25 min of detailed
+route), but read -116.6 ps of setup on 197 fill_data paths after routing,
+through chains of hold buffers. Part of them came from a shift-mode hold
+repair against a false reference register, now fixed in the top's placed
+and routed stages (08da8b7, run record Ninth pass). Its new build from
+`10_eco` has not finished, so the final drop's top has no sign-off yet. The
+same fix means that `make` no longer repeats the signed-off first
+stepping's top, whose next build is a new one.
 
 ![Routed top level](runs/images/cme_top_route.png)
 
@@ -112,8 +116,9 @@ clock at 17f311b, since their gate's enable missed setup by 129.9 ps in the
 strip floorplan's trial (run record Fifth pass).
 
 Open at this pass: no sign-off item of the first stepping (`signoff/pending`
-is empty); not done are one `make signoff` from a clean checkout, the final
-drop's top (not routed) and release 1.0. The engine's 34,845 cells
+is empty); not done are one `make signoff` from a clean checkout (started in
+the ninth pass: the engine's stages so far are byte-identical to the signed-off
+build's), the final drop's top (being rebuilt) and release 1.0. The engine's 34,845 cells
 at `PIXELS = 2` stand as the corrected planned size, about 35,000 an engine
 and 296,000 in all (see `runs/engine_sizing.rst`).
 
