@@ -72,8 +72,8 @@ connect_supplies
 # before the SDC is read, since it chooses its reference register from the
 # clock arrivals as it is read. Held after it, the reference was an early
 # ungated register, and the final drop's top took 1,121 hold buffers here
-# for misses that sign-off's shift mode does not have. Its routed fill_data
-# paths then ran through up to 16 hold buffers and missed setup by up to
+# for misses that sign-off's shift mode does not have. Its worst routed
+# fill_data path then ran through 14 hold buffers and missed setup by
 # 116.6 ps (run record Ninth pass).
 suppress_message STA 1521
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
