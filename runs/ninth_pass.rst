@@ -66,7 +66,18 @@ mode, against 207 endpoints and 1,121 buffers before. Its shift mode read
 +31.9 ps of hold at the slow corner and +14.0 ps at the fast corner. The
 nine buffers on the worst path that the functional repair added stay. A
 new build of the final drop's top from ``10_eco`` was started by ``make
-THREADS=8`` at 0f95923 and was still running when this record was written.
+THREADS=8`` at 0f95923. Its placed repair repeated the trial, and its
+global routes read, after the same repairs as before:
+
+=============================  ================  ================
+Global routes, after repairs   before (98596d0)  after (0f95923)
+=============================  ================  ================
+setup, slow corner             -23.2 ps          +9.9 ps
+hold, slow corner              +18.2 ps          +19.6 ps
+hold, fast corner              +6.0 ps           +5.8 ps
+=============================  ================  ================
+
+Its detailed route was still running when this record was written.
 
 The change also applies to the first stepping's top, whose signed-off
 database (files of a06f9bb, run record Eighth pass) was built before it.
