@@ -83,9 +83,11 @@ The change also applies to the first stepping's top, whose signed-off
 database (files of a06f9bb, run record Eighth pass) was built before it.
 That database stays signed off, but ``make`` no longer repeats it, and the
 next build of that top is a new one. The engines' own stages read the
-shift SDC in the old order. The signed-off engines were not rebuilt for it,
-so their shift repair may hold buffers for the same false misses. This was
-not measured.
+shift SDC in the old order and were not changed, so that the signed-off
+engines' stages keep their inputs. Their placed shift repair added 1 hold
+buffer in the first stepping's engine and 2 in the final drop's (their
+``10_eco`` logs). Their post-route stages added 5 and 36 hold buffers over
+both modes, which the logs do not split by mode.
 
 Thread pins
 -----------
