@@ -122,9 +122,16 @@ memory:
      - ``1_synth.v`` and ``10_eco.def`` byte-identical to the signed-off build's
 
 The engine's post-route stage was held back while the final drop's top
-needed 32 GB, and was started on four threads after the route ended. It was
-still running when this record was written. No top has been started in the
-clean clone.
+needed 32 GB, and ran on four threads after the route ended (2 h 45 min,
+detailed route 1,029, 583, 24, 2, 2 and 0 violations after its first
+iteration, as in the signed-off run). The clean clone's engine then had
+``final.def`` and ``final.v`` byte-identical to the signed-off engine's and
+``final.spef`` identical but for its ``*DATE`` line. Its ``final.gds``
+differs in bytes and was not compared by layout. No top has been started in
+the clean clone, and the final drop's engine there has not been routed.
+
+The final drop's new top build reached 13,149 violations after its first
+detailed-route iteration, against 14,301 before the fix.
 
 Hand-off views
 --------------
