@@ -127,7 +127,9 @@ detailed route 1,029, 583, 24, 2, 2 and 0 violations after its first
 iteration, as in the signed-off run). The clean clone's engine then had
 ``final.def`` and ``final.v`` byte-identical to the signed-off engine's and
 ``final.spef`` identical but for its ``*DATE`` line. Its ``final.gds``
-differs in bytes and was not compared by layout. No top has been started in
+differs in bytes. ``scripts/gds_compare.py``, which compares two streams
+record by record with the library and structure dates left out, later
+found all 5,899,777 records equal (run record Tenth pass). No top has been started in
 the clean clone, and the final drop's engine there has not been routed.
 
 The final drop's new top build reached 13,149 violations after its first
