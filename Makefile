@@ -207,8 +207,11 @@ define views_rule
 $(2)/stamps/abstract: $(2)/$(ABSTRACT_STAGE).odb $(if $(filter final,$(ABSTRACT_STAGE)),$(2)/final.spef) FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/lib/abstract.tcl flow/$(1)/setup.tcl $(LIB_SCRIPTS) $(3))
 
+# Write the slow corner last, since it also writes the LEF that make takes as
+# the views' target, so that a run cut short leaves no LEF behind
 $(2)/views/$(1).lef: $(2)/stamps/abstract
-	@for corner in $(CORNERS); do \
+	@rm -f $$@
+	@for corner in $(filter-out slow,$(CORNERS)) slow; do \
 	  echo "Writing the $$$$corner view of $(1) from $(ABSTRACT_STAGE)"; \
 	  CORNER=$$$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) BLOCK_BUILD=$(2) DESIGN=$(1) FUNC_SDC=$(3) SHIFT_SDC=$(3) \
 	    MACRO_LEFS='$(MACRO_LEFS_$(notdir $(2)))' MACRO_LIBS_slow='$(MACRO_LIBS_slow_$(notdir $(2)))' \
