@@ -12,9 +12,12 @@ THREADS ?= 8
 # depends on its thread count, so each stage below runs on the count that
 # built the signed-off engine, whatever THREADS is, and a rebuild from a
 # clean checkout gives the same database. The final drop's engine was built
-# on four threads throughout. The tops run on THREADS.
+# on four threads throughout. The final drop's top was placed on four
+# threads, which global placement also depends on. The tops' other stages
+# run on THREADS.
 THREADS_cme_engine_12_route_eco := 4
 THREADS_cme_engine_diffwtd := 4
+$(foreach stage,2_scan 3_floorplan 4_pins 5_pdn 6_taps 7_gpl 8_place 9_cts,$(eval THREADS_cme_top_diffwtd_$(stage) := 4))
 stage_threads = $(or $(THREADS_$(1)_$(2)),$(THREADS_$(1)),$(THREADS))
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the flow installation that holds platforms/asap7)
