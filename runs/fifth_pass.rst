@@ -184,6 +184,14 @@ reset synchronizers under their pins. The spread of each unit's registers
      - 16.2 at 304 to 320
      - 22.5 at 465 to 487
 
+.. note::
+
+   The dispatch and capture rows count only each engine's 69 hold
+   registers. Synthesis names the pair wire and cost capture registers
+   after the top's ports, so the script's name patterns missed them and
+   left them free (run record Tenth pass, section Strip floorplan, second
+   and third attempts).
+
 It costs setup in the strip's center. The cost capture registers now stand
 over their columns, up to 180 um from the ranking, and the ranking's first
 stage and the search control's window registers end the worst paths:

@@ -40,6 +40,23 @@ if outline is not None:
 # floorplan rather than every via
 colors = {"OUTLINE": 0x3060c0, "MACRO": 0x909090, "M5": 0xd08020, "M6": 0x20a040,
           "M7": 0xc02060, "M8": 0x8040c0, "M9": 0x404040}
+order = ["OUTLINE", "MACRO", "M5", "M6", "M7", "M8", "M9"]
+
+# Draw marked boxes over the rest where a file of them is given, one line
+# "color x0 y0 x1 y1" each in hex and um, with the cell outlines paled
+marks = globals().get("marks", "")
+if marks:
+    colors["OUTLINE"] = 0xc8d4e8
+    with open(marks) as handle:
+        for line in handle:
+            color, *corners = line.split()
+            name = "MARK" + color
+            if name not in colors:
+                colors[name] = int(color, 16)
+                order.append(name)
+            x0, y0, x1, y1 = [round(float(value) / layout.dbu) for value in corners]
+            top.shapes(layout.layer(pya.LayerInfo(2000 + order.index(name), 0, name))).insert(pya.Box(x0, y0, x1, y1))
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -50,7 +67,6 @@ view.clear_layers()
 # Insert the metal after the outlines and macros, since the view paints
 # later layers over earlier ones and the macros would hide the top's M7
 # crossing them
-order = ["OUTLINE", "MACRO", "M5", "M6", "M7", "M8", "M9"]
 layers = [layer for layer in layout.layer_indexes()
           if layout.get_info(layer).name in colors and layout.get_info(layer).layer >= 0]
 layers.sort(key=lambda layer: order.index(layout.get_info(layer).name))
@@ -65,10 +81,17 @@ for layer in layers:
     node.width = 1
     view.insert_layer(view.end_layers(), node)
 
-# Follow the die's aspect ratio
-box = top.bbox()
-pixels_high = int(int(width) * box.height() / box.width())
+# Follow the die's aspect ratio, or that of a region given in um
+# (region="x0 y0 x1 y1")
 view.max_hier()
 view.zoom_fit()
+region = globals().get("region", "")
+if region:
+    x0, y0, x1, y1 = [float(value) for value in region.split()]
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+    pixels_high = int(int(width) * (y1 - y0) / (x1 - x0))
+else:
+    box = top.bbox()
+    pixels_high = int(int(width) * box.height() / box.width())
 view.save_image(png_file, int(width), pixels_high)
 print("Wrote " + png_file)
