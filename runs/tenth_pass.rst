@@ -6,6 +6,50 @@ the changed shift-mode order of the ninth pass, and goes on with the
 rebuild from a clean checkout. Figures come from the flow's logs and
 reports. Every run named here was started by ``make`` at the commit given.
 
+Final drop's top route
+----------------------
+
+``make THREADS=8`` of the final drop's ``13_hold_eco`` at 6980e93 ran
+``10_eco`` again, since a comment of ``flow/cme_top/eco.tcl`` had changed.
+Its database was byte-identical to the ninth pass's new build, so make
+took the stamp of ``11_route`` as unchanged. The route stage then repeated
+the ninth pass's global routes and repairs (setup +9.9 ps at the slow
+corner, hold +19.6 ps slow and +5.8 ps fast) and routed in detail with no
+violation left, with the first stepping's clean clone beside it. It took
+3 h 39 min (global routes and repairs 20 min, detailed route 3 h 17 min,
+24 h 7 min of CPU), at a peak of 24.3 GB, against 4 h 55 min and 31.7 GB
+before the fix:
+
+=========================  ======  =====  =====  ===  ==  ==  ==  =  =  ==
+Iteration                  0       1      2      3    4   5   7   9  16 17
+=========================  ======  =====  =====  ===  ==  ==  ==  =  =  ==
+Ninth pass (98596d0)       14,301  2,972  2,363  213  41  35  33  4  2  2
+This pass                  13,149  2,743  2,123  173  41  27  3   1  1  0
+=========================  ======  =====  =====  ===  ==  ==  ==  =  =  ==
+
+The ninth pass's route needed 21 iterations.
+
+The post-route stage read the routed top from its own extraction
+(``runs/reports/cme_top_diffwtd_route_tenth_pass.txt``)::
+
+   slow     setup WNS    -14.2 ps  TNS      -55.2 ps  hold WNS     14.3 ps
+   fast     setup WNS    209.4 ps  TNS        0.0 ps  hold WNS     -5.0 ps
+
+The fill intake's paths, which missed by up to 116.6 ps before the fix,
+no longer appear among the failing endpoints. The six that fail are the
+ranking's control and first-stage gates (``u_rank.u_gate_control``, -14.2
+ps at its enable), three window registers of the search control and one
+ranking key register, as in the first stepping's routed tops. The stage
+then repaired the top on its estimates to +5.5 ps of setup and +6.0 ps of
+hold at the fast corner. It moved 67 nets to M7 across the north row,
+sized 56 drivers, buffered 19 nets beside their engine pins, clocked the
+two early port registers later (``fill_ready_q_reg`` 65.0 ps and
+``u_fill_intake.capture_valid_q_reg`` 92.8 ps before the mean, 3 and 4
+clock buffers), split the wires of 11 clock pins (nine of them in the fill
+intake's last broadcast stage), swapped 11 cells to a faster
+threshold voltage and added 72 hold buffers, and began routing 369 nets
+again.
+
 Rebuild from a clean checkout
 -----------------------------
 
