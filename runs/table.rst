@@ -409,6 +409,28 @@ the macros.
      - 14,301 after the first iteration, 33 after the eighth
      - not kept
      - not kept
+   * - final drop top ninth pass, route stage
+     - ``98596d0``, eight threads
+     - top
+     - detailed route ended clean; post-route stage stopped after its first read
+     - -116.6 (own extraction, 197 fill_data endpoints)
+     - -7,509.1 (own extraction)
+     - +9.1 / -1.1 (own extraction)
+     - 0
+     - 14,301 after the first iteration, 0 after the 21st
+     - 4,211.4
+     - 14.3%
+   * - final drop top tenth pass, route stage
+     - ``6980e93``, eight threads
+     - top
+     - detailed route ended clean; post-route stage started
+     - -14.2 (own extraction, 6 endpoints)
+     - -55.2 (own extraction)
+     - +14.3 / -5.0 (own extraction)
+     - 0
+     - 13,149 after the first iteration, 0 after the 17th
+     - 4,101.5
+     - 13.9%
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the
