@@ -15,7 +15,7 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the ninth pass (run records Eighth pass and Ninth pass).
+This is the tenth pass (run records Eighth pass, Ninth pass and Tenth pass).
 Both levels of the first stepping are **signed off**: `signoff run
 signoff/cme_engine.toml` gave SIGNOFF PASS with 28 checks passed on the
 fourth pass's engine after its post-route stage (run record Engine
@@ -41,8 +41,10 @@ are removed and the global router is given M8 at no capacity. M7 then
 carries 86,276 um of the top's 508,389 um of wire (third pass 4,678 of
 577,507 um), and the top's detailed route ended clean in 3 h 25 min. Its
 last violations were at the M2-to-M7 via stacks in the strip. The strip's
-floorplan by data flow is a script, off by default, since its trial cost 70
-to 85 ps of placed setup.
+floorplan by data flow is not used. Its first trial cost 70 to 85 ps of
+placed setup, and of two new plans tried at placement the compact one keeps
+every engine's capture registers within 29 um at the free placement's
+setup but has not been routed (run record Tenth pass).
 
 The final drop (COMPOUND_DIFFWTD) is specified, modelled and written as a
 patch of the RTL and the benches (`eco/`). Its function checks pass at both
@@ -52,12 +54,15 @@ outline and pins (53.4% utilization after routing) and is signed off:
 `signoff run signoff/cme_engine_diffwtd.toml` gave SIGNOFF PASS with 29
 checks passed, `frozen` among them (no change of ports, pins, pin order or
 outline against the first stepping's engine). The final drop's top was routed
-to the end in the ninth pass (no violation after 4 h 25 min of detailed
-route), but read -116.6 ps of setup on 197 fill_data paths after routing,
-through chains of hold buffers. Part of them came from a shift-mode hold
-repair against a false reference register, now fixed in the top's placed
-and routed stages (08da8b7, run record Ninth pass). Its new build from
-`10_eco` has not finished, so the final drop's top has no sign-off yet. The
+to the end in the ninth pass, but read -116.6 ps of setup on 197 fill_data
+paths after routing, through chains of hold buffers. Part of them came from
+a shift-mode hold repair against a false reference register, fixed in the
+top's placed and routed stages (08da8b7, run record Ninth pass). Its new
+build routed clean in 3 h 17 min of detailed route and read -14.2 ps of
+setup on 6 endpoints and -5.0 ps of hold at the fast corner before its
+post-route stage (make at 6980e93, run record Tenth pass). Its post-route
+and hold repair stages have not ended, so the final drop's top has no
+sign-off yet. The
 same fix means that `make` no longer repeats the signed-off first
 stepping's top, whose next build is a new one.
 
@@ -116,9 +121,13 @@ clock at 17f311b, since their gate's enable missed setup by 129.9 ps in the
 strip floorplan's trial (run record Fifth pass).
 
 Open at this pass: no sign-off item of the first stepping (`signoff/pending`
-is empty); not done are one `make signoff` from a clean checkout (started in
-the ninth pass: the engine's stages so far are byte-identical to the signed-off
-build's), the final drop's top (being rebuilt) and release 1.0. The engine's 34,845 cells
+is empty). Not done are one `make signoff` from a clean checkout, the final
+drop's top (post-route stage running) and release 1.0. The clean checkout's
+rebuild was started in the ninth pass. Its engine's databases and GDS
+records and its final drop engine's route are identical to the signed-off
+builds', and its first stepping top, a new build since the fix above, has
+reached `10_eco`. The strip floorplan finding and the top's mutant survivors
+20, 22 and 102 stay open (run records Tenth pass and Mutants). The engine's 34,845 cells
 at `PIXELS = 2` stand as the corrected planned size, about 35,000 an engine
 and 296,000 in all (see `runs/engine_sizing.rst`).
 
