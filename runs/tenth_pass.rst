@@ -64,6 +64,30 @@ The script was seen to fail on the final drop's engine stream (record
 counts differ), on a copy cut short (truncated record header) and on a copy
 with one bit changed (1 record differs).
 
+The clean clone's final drop engine was routed on its four pinned threads
+at 6980e93 (1 h 47 min, peak 13.8 GB). Its detailed route repeated the
+signed-off run's counts (8,162, 845, 501, 13, 0), and its ``11_route.def``
+is byte-identical to the signed-off build's. Its post-route stage was
+started after the final drop's top had left its detailed route.
+
+The engine's views in the clean clone had lost their fast corner, since
+the last stop came while they were written. The LEF, which the slow corner
+writes, was already there, so make took the views as complete and then
+failed on the missing library. The views rule now removes the LEF first
+and writes the slow corner last (34ee7c4). Written again, the engine's LEF
+and its three libraries are byte-identical to the signed-off engine's.
+
+The first stepping's top was then built in the clean clone to ``10_eco``
+on eight threads at 34ee7c4. Its ``1_synth.v``, ``2_scan.v`` and
+``6_taps.odb`` are byte-identical to those of the main checkout's build,
+but its ``8_place.def`` is not: that build was placed on four threads, and
+global placement also depends on the thread count. This top is a new build
+in any case since the fix of the ninth pass. Its placed repair read +40.7
+ps of setup at the slow corner and +32.8 / +14.0 ps of hold, with 4,122
+hold buffers from the functional mode and none from the shift mode. The
+final drop's top was placed on four threads, so its stages from scan to the
+clock tree are now pinned to four (9cfbf08).
+
 Strip floorplan, second and third attempts
 ------------------------------------------
 
