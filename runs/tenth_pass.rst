@@ -27,7 +27,9 @@ Ninth pass (98596d0)       14,301  2,972  2,363  213  41  35  33  4  2  2
 This pass                  13,149  2,743  2,123  173  41  27  3   1  1  0
 =========================  ======  =====  =====  ===  ==  ==  ==  =  =  ==
 
-The ninth pass's route needed 21 iterations.
+The ninth pass's route needed 21 iterations. The routed top's layout
+picture, drawn by ``flow/lib/layout_image.py`` from its ``11_route.def``,
+is ``runs/images/cme_top_diffwtd_route_tenth_pass.png``.
 
 The post-route stage read the routed top from its own extraction
 (``runs/reports/cme_top_diffwtd_route_tenth_pass.txt``)::
