@@ -15,8 +15,9 @@ the distance-weighted average. The final drop adds the difference-weighted
 mask mode (COMPOUND_DIFFWTD), selected by one bit on the register ring. Both
 revisions have the same outline, pins and supply grid, so either one fits the
 same place on the chip. The first stepping is signed off at both levels.
-The final drop's engine is signed off, but its top is not routed yet, so the
-final drop is not signed off (see Sign-off status).
+The final drop's engine is signed off. Its top is routed, but its post-route
+and hold repair stages and its sign-off have not ended, so the final drop is
+not signed off (see Sign-off status).
 
 Hand-off views
 --------------
@@ -32,8 +33,10 @@ built by ``make top-handoff`` from the signed-off top of the eighth pass
 (files of a06f9bb), the same files that its sign-off read, and the engine's
 from the signed-off engine of the sixth pass (run record Hand-off views,
 sections Sixth pass and Eighth pass). Every written SDC of both levels
-passed its check. The final drop's views have not been built
-(``make diffwtd-handoff``), because its top has no routed database.
+passed its check. The final drop's engine views were built by ``make
+diffwtd-engine-handoff`` from its signed-off engine (run record Hand-off
+views, section Ninth pass). Its top's views have not been built, because
+its top has no signed-off database.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +530,8 @@ Revisions). Nothing moves at the pins of either level, and the top's ports
 are the same ports. Its sign-off configurations hold ports, pins, pin order
 and outline to the first stepping's routed databases. The engine's check
 passed with 0 changes (run record Sixth pass, section Final drop's engine).
-The top's has not run, because the final drop's top is not routed yet.
+The top's has not run, because the final drop's top has no final database
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -631,12 +635,13 @@ drop's engine is signed off, and its top is not.
      - SIGNOFF PASS, 29 checks passed, ``frozen`` among them with 0 changes of ports, pins, pin order and outline. Setup +46.0 ps, hold +7.6 ps.
    * - ``cme_top``, final drop
      - ``signoff run --only lock,design,bench,coverage,mutants`` at b0fed16 (run record Final drop function checks)
-     - These checks pass. The top is not routed yet and has no sign-off.
+     - These checks pass. The top is routed (run record Tenth pass) but has no sign-off.
 
 The following remains open:
 
-* The final drop's top is not routed and not signed off yet. No hand-off
-  views of the final drop have been built (``make diffwtd-handoff``), so the
+* The final drop's top is not signed off yet. Its detailed route ended
+  clean, and its post-route and hold repair stages have not ended (run
+  record Tenth pass). Its hand-off views have not been built, so the top
   views you receive are the first stepping's. No run record gives the
   project's own checks on the final drop, and its idle power with
   COMPOUND_TYPE on and off has not been measured (run record Sixth pass,
@@ -644,10 +649,12 @@ The following remains open:
 * ``make signoff`` has not been run from a clean checkout. Both signed-off
   levels were built stage by stage from the routed databases of earlier
   passes (run records Sixth pass, section Engine post-route repair, and
-  Eighth pass, section Sign-off after the hold repair stage). Some of the
-  top's stages ran on four threads where ``make`` uses eight, so it is not
-  known that a clean run repeats them exactly (run record Sixth pass,
-  section Open).
+  Eighth pass, section Sign-off after the hold repair stage). A rebuild in
+  a clean checkout has repeated the engine's databases and GDS records and
+  the final drop engine's route. The first stepping's top will be a new
+  build, because its placed and routed stages changed in the ninth pass and
+  its placement also depends on the thread count (run record Tenth pass,
+  section Rebuild from a clean checkout).
 * Release 1.0 has not been made.
 * The hand-off shift SDC counts the port delays of ``clk`` from an ungated
   register, unlike sign-off (see Hand-off views and run record Hand-off
