@@ -69,8 +69,15 @@ with one bit changed (1 record differs).
 The clean clone's final drop engine was routed on its four pinned threads
 at 6980e93 (1 h 47 min, peak 13.8 GB). Its detailed route repeated the
 signed-off run's counts (8,162, 845, 501, 13, 0), and its ``11_route.def``
-is byte-identical to the signed-off build's. Its post-route stage was
-started after the final drop's top had left its detailed route.
+is byte-identical to the signed-off build's. Its post-route stage ran
+after the final drop's top had left its detailed route (``make
+diffwtd-engine-gds diffwtd-engine-abstract`` at a06a0b2, detailed route
+8,392, 948, 474, 7, 1, 1 and 0 violations, as in the signed-off run). Its
+``12_route_eco.odb``, ``final.def``, ``final.v`` and views are
+byte-identical to the signed-off build's, its ``final.spef`` is identical
+but for its date line, and ``scripts/gds_compare.py`` found all 5,984,636
+records of its GDS equal. Both engines of the clean rebuild therefore
+repeat their signed-off databases.
 
 The engine's views in the clean clone had lost their fast corner, since
 the last stop came while they were written. The LEF, which the slow corner
