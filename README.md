@@ -123,9 +123,8 @@ strip floorplan's trial (run record Fifth pass).
 Open at this pass: no sign-off item of the first stepping (`signoff/pending`
 is empty). Not done are one `make signoff` from a clean checkout, the final
 drop's top (post-route stage running) and release 1.0. The clean checkout's
-rebuild was started in the ninth pass. Its engine's databases and GDS
-records and its final drop engine's route are identical to the signed-off
-builds', and its first stepping top, a new build since the fix above, has
+rebuild was started in the ninth pass. Both of its engines repeat their
+signed-off databases, views and GDS records, and its first stepping top, a new build since the fix above, has
 reached `10_eco`. The strip floorplan finding and the top's mutant survivors
 20, 22 and 102 stay open (run records Tenth pass and Mutants). The engine's 34,845 cells
 at `PIXELS = 2` stand as the corrected planned size, about 35,000 an engine
