@@ -97,6 +97,11 @@ hold buffers from the functional mode and none from the shift mode. The
 final drop's top was placed on four threads, so its stages from scan to the
 clock tree are now pinned to four (9cfbf08).
 
+With that pin, ``make THREADS=8`` of the final drop's ``10_eco`` in the
+clean clone at a645992 gave a ``1_synth.v``, ``2_scan.v``, ``8_place.def``,
+``9_cts.odb``, ``10_eco.odb`` and ``10_eco.def`` byte-identical to those of
+the main checkout's build, whose route is the one above.
+
 Strip floorplan, second and third attempts
 ------------------------------------------
 
