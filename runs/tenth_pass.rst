@@ -50,7 +50,15 @@ two early port registers later (``fill_ready_q_reg`` 65.0 ps and
 clock buffers), split the wires of 11 clock pins (nine of them in the fill
 intake's last broadcast stage), swapped 11 cells to a faster
 threshold voltage and added 72 hold buffers, and began routing 369 nets
-again.
+again. Its detailed route read 2,099 and 503 violations after its first two
+iterations and then stopped in the third on a pin without an access point
+(``DRT-1231`` at ``u_fill_intake.count_q[3]_reg/SI``). The stage dropped
+that cell's nets' wires, as it is written to, and started its detailed
+route again, which read 2,626 violations after its first iteration. That
+cost about 1 h 20 min. The stage was still running at the end of this pass,
+so the final drop's top has no post-route database yet. Why the pin lost
+its access was not traced. A run of the same inputs on the same threads
+will meet it again.
 
 Rebuild from a clean checkout
 -----------------------------
