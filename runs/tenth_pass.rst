@@ -56,9 +56,11 @@ iterations and then stopped in the third on a pin without an access point
 that cell's nets' wires, as it is written to, and started its detailed
 route again, which read 2,626 violations after its first iteration. That
 cost about 1 h 20 min. The stage was still running at the end of this pass,
-so the final drop's top has no post-route database yet. Why the pin lost
-its access was not traced. A run of the same inputs on the same threads
-will meet it again.
+so the final drop's top has no post-route database yet. A scratch run of
+the stage up to its detailed route showed that the stage had changed
+neither that cell, nor its nets, nor any cell within 2 um of it. Why the
+router found no access point there was not traced further. A run of the
+same inputs on the same threads will meet it again.
 
 Rebuild from a clean checkout
 -----------------------------
