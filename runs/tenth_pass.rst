@@ -15,21 +15,22 @@ Its database was byte-identical to the ninth pass's new build, so make
 took the stamp of ``11_route`` as unchanged. The route stage then repeated
 the ninth pass's global routes and repairs (setup +9.9 ps at the slow
 corner, hold +19.6 ps slow and +5.8 ps fast) and routed in detail with no
-violation left, with the first stepping's clean clone beside it. It took
+violation left, with the clean clone's final drop engine route, its first
+stepping top's placement and the strip trials below beside it. It took
 3 h 39 min (global routes and repairs 20 min, detailed route 3 h 17 min,
 24 h 7 min of CPU), at a peak of 24.3 GB, against 4 h 55 min and 31.7 GB
 before the fix:
 
-=========================  ======  =====  =====  ===  ==  ==  ==  =  =  ==
-Iteration                  0       1      2      3    4   5   7   9  16 17
-=========================  ======  =====  =====  ===  ==  ==  ==  =  =  ==
-Ninth pass (98596d0)       14,301  2,972  2,363  213  41  35  33  4  2  2
-This pass                  13,149  2,743  2,123  173  41  27  3   1  1  0
-=========================  ======  =====  =====  ===  ==  ==  ==  =  =  ==
+====================  ======  =====  =====  ===  ==  ==  ==  =  ========
+Iteration             0       1      2      3    4   5   7   9  Clean at
+====================  ======  =====  =====  ===  ==  ==  ==  =  ========
+Ninth pass (98596d0)  14,301  2,972  2,363  213  41  35  33  4  21st
+This pass             13,149  2,743  2,123  173  41  27  3   1  17th
+====================  ======  =====  =====  ===  ==  ==  ==  =  ========
 
-The ninth pass's route needed 21 iterations. The routed top's layout
-picture, drawn by ``flow/lib/layout_image.py`` from its ``11_route.def``,
-is ``runs/images/cme_top_diffwtd_route_tenth_pass.png``.
+The routed top's layout picture, drawn by ``flow/lib/layout_image.py``
+from its ``11_route.def``, is
+``runs/images/cme_top_diffwtd_route_tenth_pass.png``.
 
 The post-route stage read the routed top from its own extraction
 (``runs/reports/cme_top_diffwtd_route_tenth_pass.txt``)::
