@@ -90,8 +90,9 @@ set_max_delay -ignore_clock_latency 909 -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Bound every path from the core clock to the ring clock to one core cycle.
-# These are the status transfer and the configuration acknowledge, with a
-# sync_2ff on each request and acknowledge and the status held meanwhile.
+# These are the status transfer, the configuration acknowledge and the core
+# reset level that clears the ring side's status, with a sync_2ff on each
+# request, acknowledge and reset level and the status held meanwhile.
 set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks ring_clk]
 # Drop hold from core clock to ring clock, since the two clocks have no phase
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

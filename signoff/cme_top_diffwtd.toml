@@ -124,6 +124,12 @@ scheme = "synchroniser"
 from = ["u_cdc_status.ring_acknowledge_q_reg"]
 reason = "status acknowledge into u_cdc_status.u_sync_acknowledge"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage_2_reg"]
+modes = ["func"]
+reason = "core reset level into u_cdc_status.u_sync_core_reset, which clears the ring side's status while the core is in reset; a reset too short for the ring clock to see leaves a status that is still within the STATUS age limit"
+
 # test controls
 [[crossing]]
 scheme = "static"

@@ -19,6 +19,7 @@ module cdc_status (
     logic       core_guard_done;
     logic       core_start;
 
+    logic       ring_core_running;
     logic       ring_request_sync;
     logic       ring_acknowledge_q;
     logic [3:0] ring_status_q;
@@ -65,13 +66,25 @@ module cdc_status (
 
     assign ring_capture = ring_request_sync & ~ring_acknowledge_q;
 
+    // Follow the core reset on the ring side
+    sync_2ff u_sync_core_reset (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (rst_n),
+        .q     (ring_core_running)
+    );
+
+    // Show 0 while the core is in reset. The core sends nothing then, so
+    // without the clear the last status before the reset would stay.
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             ring_acknowledge_q <= 1'b0;
             ring_status_q      <= 4'd0;
         end else begin
             ring_acknowledge_q <= ring_capture | (ring_acknowledge_q & ring_request_sync);
-            if (ring_capture) begin
+            if (!ring_core_running) begin
+                ring_status_q <= 4'd0;
+            end else if (ring_capture) begin
                 ring_status_q <= core_held_q;
             end
         end
