@@ -305,7 +305,9 @@ Bring the block up as follows:
 #. Release both, in either order.
 #. Send the first ring byte on the third ``ring_clk`` edge after
    ``ring_rst_n`` rises or later, and make the first valid byte a command
-   byte.
+   byte. Count from the first edge that follows the release by at least a
+   flop's recovery time. If the release can come closer to an edge than
+   that, send the first byte one edge later.
 #. Program CTRL, LAMBDA_LO and LAMBDA_HI if you do not want their reset
    values. In the final drop, CTRL also selects the compound mode.
 #. Start the fill and candidate streams.

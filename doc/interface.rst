@@ -47,8 +47,11 @@ the cycle in which the reset is asserted. While ``ring_rst_n`` is low,
 ``ring_out_valid`` is 0 and ring input bytes are ignored. The ring node's
 reset synchronizer releases it on the second ``ring_clk`` edge after
 ``ring_rst_n`` rises, so bytes on those first two edges are ignored too, and
-the first ring byte may come on the third edge. After release the stream
-ports follow the normal rules. A sender may hold valid high across the
+the first ring byte may come on the third edge. Count these edges, and the
+cycles after a release given below, from the first rising edge that follows
+the release by at least a flop's recovery time. A release closer to an edge
+may be seen one edge later. After release the stream ports follow the
+normal rules. A sender may hold valid high across the
 release. The first transfer can complete on any edge at which ready is 1.
 ``fill_ready`` and ``cand_ready`` rise within 16 ``clk`` cycles of the release
 of ``rst_n``. No block is scored until the core holds the configuration again,
@@ -131,11 +134,12 @@ A block's fill is 516 beats in this order:
      - Source block. Beat 512+j holds source row 2j in bytes 0 to 7 and row 2j+1 in bytes 8 to 15, byte *k* at column k mod 8.
 
 The beat count frames the block. If ``fill_last`` is 1 on any beat but 515, or
-0 on beat 515, the FILL_ERROR status flag is set and the block still ends after
-beat 515.
+0 on beat 515, that beat sets the FILL_ERROR status flag, and the block still
+ends after beat 515.
 
-The fill of a block is accepted only when the previous block's search has
-ended and every engine is idle, because each engine holds one block's windows.
+The fill of a block is accepted once the previous block's record has entered
+the result buffer and every engine is idle, because each engine holds one
+block's windows.
 The fill never waits for candidates: a block's fill can be sent completely
 before, after or during its candidate block.
 
@@ -218,13 +222,14 @@ A count above 4 is taken as 4. Vector beat *v* (beat v+2) is list-0 candidate
 *v* if v < N0, list-1 candidate v-N0 if v < N0+N1, and is ignored otherwise.
 The beat with ``cand_last`` set counts as a vector beat. Candidates whose
 beats are not among the block's beats are absent, and a block that ends at
-beat 0 has predicted vectors of zero. CAND_ERROR is set
-when a count is above 4 or when the block does not have exactly N0+N1+2 beats.
+beat 0 has predicted vectors of zero. CAND_ERROR is set by a header with a
+count above 4, or by the last beat of a block that does not have exactly
+N0+N1+2 beats.
 
 The block holds the candidates of the current block and of the next one. The
 candidates of the next block are accepted while the current block is being
 searched. Those of the block after that wait, with ``cand_ready`` at 0, until
-the current block's result has been formed.
+the current block's record has entered the result buffer.
 
 Results
 ~~~~~~~
@@ -293,7 +298,9 @@ One record of two beats is sent for every block, in block order.
 
 The result waits in a one-record buffer while ``res_ready`` is 0. The next
 block's search can run meanwhile, and its own result waits until the buffer is
-free.
+free. With one record stalled in the buffer, the block takes the next block's
+fill and candidates, searches that block, takes one more candidate block, and
+then waits.
 
 Register ring
 -------------
@@ -345,7 +352,8 @@ a command byte.
 
 A write or read with NODE 0 is addressed to this node. It is performed when
 its data byte arrives, and the frame leaves with OP 3 and NODE 0. A read
-replaces the data byte with the register's value. A write or read with a
+replaces the data byte with the register's value. The address byte, and the
+data byte of a write, leave unchanged. A write or read with a
 NODE above 0 leaves with NODE one less, so every copy of the block is
 identical and is addressed by its position on the ring. Frames with OP 0 or
 3 leave unchanged.
@@ -398,7 +406,8 @@ like the rest of CTRL.
 
 STATUS is sampled in the core and carried to the ring side continuously, so a
 read shows a value at most 40 ``clk`` cycles plus 8 ``ring_clk`` cycles old.
-BUSY is 1 while the core holds a block whose result has not been sent.
+BUSY is 1 from a block's first accepted fill beat until the second beat of
+its record has been transferred. A candidate block alone does not set it.
 CONFIG_VALID is 1 once the core holds the whole configuration after its reset.
 FILL_ERROR and CAND_ERROR are sticky and are cleared only by ``rst_n``. After
 ``ring_rst_n`` alone STATUS reads 0 until the first status transfer, within 8
@@ -413,9 +422,10 @@ It sends it after every write of CTRL or LAMBDA_HI, after ``ring_rst_n``, and
 whenever the core requests it after ``rst_n``. The core samples its copy when
 it forms a block's context and holds those values for the whole block. So a
 ring write takes effect from the first block whose context is formed after the
-transfer has completed. A write whose frame has left the node at least 10
-``ring_clk`` cycles before a block's first fill beat is accepted is always in
-effect for that block. For a block whose fill starts within that time, either
+transfer has completed. A frame has left the node one ``ring_clk`` cycle
+after the edge that samples its data byte. A write whose frame has left the
+node at least 10 ``ring_clk`` cycles before a block's first fill beat is
+accepted is always in effect for that block. For a block whose fill starts within that time, either
 the old or the new configuration is used, never a mix.
 
 A write in the middle of a block, after its context has been formed, takes
@@ -650,7 +660,7 @@ port from its own registers.
    * - ``rst_n``
      - 1
      - in
-     - Reset from the top's synchronizer, through one top register, active low
+     - Reset from the top's synchronizer, through one top register, active low. Low for at least 8 ``clk`` cycles. A fill beat may come on the first edge after the release.
    * - ``fill_valid``
      - 1
      - in
@@ -713,7 +723,8 @@ port from its own registers.
      - Two scan chains
 
 The broadcast sends a block's windows and source first, then one context
-beat, which comes from the candidate header and the configuration:
+beat, which comes from the candidate header and the configuration. An engine
+accepts window and source beats in any order before the context beat.
 
 .. list-table:: Context beat
    :header-rows: 1
@@ -729,7 +740,7 @@ beat, which comes from the candidate header and the configuration:
    * - 23:20
      - FWD_WEIGHT, applied to the list-0 prediction
    * - 27:24
-     - BCK_WEIGHT, applied to the list-1 prediction
+     - BCK_WEIGHT, applied to the list-1 prediction. FWD_WEIGHT + BCK_WEIGHT is 16, as in every pair of AV1's distance weights process, and other sums are not allowed.
    * - 63:28
      - 0
    * - 79:64, 95:80
@@ -766,7 +777,8 @@ returns it. ``cost_data`` and ``cost_tag`` keep the values of the last cost
 until the next one, and only an assertion of ``rst_n`` may change them in
 between. ``eng_idle`` is 1 after reset and whenever no pair is held or in
 flight and ``cost_valid`` is 0. Fill beats are sent only to engines that are
-idle, so a window write never meets a read of a macro.
+idle, that is with no pair held or in flight, from the edge after its last
+cost. A window write therefore never meets a read of a macro.
 
 Test ports
 ----------

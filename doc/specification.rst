@@ -331,9 +331,10 @@ after every write of CTRL or LAMBDA_HI and after ``ring_rst_n``. After
 ``rst_n`` the core raises a level request and holds it until the whole
 configuration has arrived, and it sets its CONFIG_VALID flag only then. It
 forms no block context while the flag is 0. ``fill_ready`` and ``cand_ready``
-do not wait for the flag. They rise 1 to 2 cycles after the synchronized
-release of ``rst_n``, so the fill and candidates of the first block can be
-taken while the configuration is still on its way. Its context beat waits for
+do not wait for the flag. They rise just after the fifth rising ``clk`` edge
+that follows the release of ``rst_n``, so the sixth edge is the first that can
+take a beat, and the fill and candidates of the first block can be taken
+while the configuration is still on its way. Its context beat waits for
 the flag. The resulting rules are given in the interface specification,
 sections Configuration in the core and Reset of one domain alone.
 
