@@ -348,7 +348,9 @@ Clocks
 drives only the ring node and the ring side of the crossings. The two are
 asynchronous. Configuration and status pass between them by the ``cdc_*``
 handshakes, with ``sync_2ff`` on the receiving side of each request and
-acknowledge.
+acknowledge. The ring side of the status crossing also takes the core reset
+through a ``sync_2ff`` of its own and holds STATUS at 0 while it sees that
+reset low.
 
 Clock insertion at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
