@@ -57,7 +57,8 @@
       "+test=order",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both +verilator+rand+reset+2"
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=reset_status"
     ]
   },
   "spec": "doc/interface.rst",

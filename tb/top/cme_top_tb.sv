@@ -21,6 +21,8 @@ module cme_top_tb;
     localparam int RING_IGNORED_EDGES = 2;
     localparam int STATUS_AGE_CLK = 40;
     localparam int STATUS_AGE_RING = 8;
+    localparam int CONFIG_RETURN_CLK = 16;
+    localparam int CONFIG_RETURN_RING = 12;
     localparam real RING_PERIOD = 10.0;
 
     // Inputs change this long after their clock edge, so that no input moves at an edge
@@ -1074,8 +1076,9 @@ module cme_top_tb;
         $display("%s: both readies up %0d clk cycles after rst_n release", now_text(), cycle - start);
     endtask
 
-    // Resets at the minimum length, asserted at the time of the call and released exactly that length later
-    task automatic core_reset(input bit hold_valid, input bit watch_ready = 1'b1);
+    // Resets at the minimum length unless another is given, asserted at the time of the call and released exactly
+    // that length later
+    task automatic core_reset(input bit hold_valid, input bit watch_ready = 1'b1, input int length = CORE_RESET_CYCLES);
         real asserted;
         core_restart_entry = res_entry;
         hold_valid_in_reset = hold_valid;
@@ -1086,11 +1089,11 @@ module cme_top_tb;
         exp_cand_error = 1'b0;
         $display("%s: rst_n asserted, valids held %0d, entry %0d restarts (fill entry %0d beat %0d, cand entry %0d beat %0d, result beat %0d)",
                  now_text(), hold_valid, core_restart_entry, fill_entry, fill_beat, cand_entry, cand_beat, res_beat);
-        repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+        repeat (length - 1) @(posedge clk);
         @(negedge clk);
         core_release_now = 1'b1;
         @(posedge clk);
-        #(asserted + CORE_RESET_CYCLES * period_ns - $realtime);
+        #(asserted + length * period_ns - $realtime);
         rst_n = 1'b1;
         core_release_now = 1'b0;
         hold_valid_in_reset = 1'b0;
@@ -1940,6 +1943,153 @@ module cme_top_tb;
         finish_run();
     endtask
 
+    // STATUS through long core resets
+    function automatic real status_age_ns();
+        return STATUS_AGE_CLK * period_ns + STATUS_AGE_RING * RING_PERIOD;
+    endfunction
+
+    // Hold rst_n low for the given length and read STATUS back to back from the assertion. A read whose data byte
+    // is taken more than the age limit after the assertion must show 0x00. One taken sooner may still show the
+    // status from before the reset.
+    task automatic status_through_reset(input int length, input bit hold_valid, input bit busy);
+        real asserted;
+        real released;
+        real sampled;
+        real latest;
+        logic [7:0] previous;
+        logic [7:0] value;
+        int tag;
+        int judged;
+        bit ok;
+        asserted = $realtime;
+        released = asserted + length * period_ns;
+        previous = {4'd0, exp_cand_error, exp_fill_error, 1'b1, busy};
+        judged = 0;
+        latest = 0.0;
+        $display("%s: rst_n held low for %0d clk cycles with STATUS 0x%02h before it, reads past %0.1f ns must show 0x00",
+                 now_text(), length, previous, status_age_ns());
+        fork
+            core_reset(hold_valid, 1'b1, length);
+            begin
+                // Post no read that could end after the release
+                while ($realtime + 5 * RING_PERIOD < released) begin
+                    ring_post(OP_READ, REG_STATUS, 8'h00, tag);
+                    ring_wait(tag, ok);
+                    value = frame_value[tag];
+                    sampled = frame_taken_time[tag] - asserted;
+                    if (ring_lost)
+                        $display("%s: STATUS in the core reset not judged, the ring framing was lost", now_text());
+                    else if (!ok)
+                        fail("STATUS read in the core reset was cut off");
+                    else if (frame_taken_time[tag] >= released)
+                        fail("bench timing: a STATUS read meant for the core reset was sampled after the release");
+                    else if (sampled <= status_age_ns()) begin
+                        if (value !== previous && value !== 8'h00)
+                            fail($sformatf("STATUS is 0x%02h sampled %0.1f ns into the core reset, expected 0x%02h or 0x00",
+                                           value, sampled, previous));
+                        else
+                            $display("%s: STATUS 0x%02h sampled %0.1f ns into the core reset, within the age limit",
+                                     now_text(), value, sampled);
+                    end else begin
+                        judged++;
+                        latest = sampled;
+                        if (value !== 8'h00)
+                            fail($sformatf("STATUS is 0x%02h sampled %0.1f ns into the core reset (age limit %0.1f ns), expected 0x00",
+                                           value, sampled, status_age_ns()));
+                        else if (judged == 1)
+                            $display("%s: STATUS 0x00 sampled %0.1f ns into the core reset", now_text(), sampled);
+                    end
+                end
+            end
+        join
+        if (latest < status_age_ns() + 2 * RING_PERIOD)
+            fail($sformatf("bench timing: no STATUS read was sampled two ring_clk cycles past the age limit in a reset of %0d clk cycles",
+                           length));
+        else
+            $display("%s: %0d STATUS reads past the age limit, the last sampled %0.1f ns into the core reset", now_text(),
+                     judged, latest);
+    endtask
+
+    // Poll STATUS after the release until CONFIG_VALID is back. The core holds the configuration within 16 clk
+    // plus 12 ring_clk cycles of the release, and STATUS shows it within one more age limit.
+    task automatic wait_config_valid(input bit busy_allowed);
+        string allowed;
+        real limit;
+        real sampled;
+        logic [7:0] value;
+        int tag;
+        int reads;
+        bit ok;
+        limit = CONFIG_RETURN_CLK * period_ns + CONFIG_RETURN_RING * RING_PERIOD + status_age_ns();
+        allowed = busy_allowed ? "0x00 to 0x03" : "0x00 or 0x02";
+        reads = 0;
+        forever begin
+            ring_post(OP_READ, REG_STATUS, 8'h00, tag);
+            ring_wait(tag, ok);
+            reads++;
+            value = frame_value[tag];
+            sampled = frame_taken_time[tag] - core_release_time;
+            if (ring_lost || !ok) begin
+                fail("STATUS poll after the core reset was cut off or lost its framing");
+                return;
+            end
+            if (value[7:2] !== 6'd0 || (!busy_allowed && value[0] !== 1'b0)) begin
+                fail($sformatf("STATUS is 0x%02h sampled %0.1f ns after the rst_n release, expected %s", value, sampled,
+                               allowed));
+                return;
+            end
+            if (value[1] === 1'b1) begin
+                $display("%s: STATUS 0x%02h sampled %0.1f ns after the rst_n release, CONFIG_VALID back at read %0d",
+                         now_text(), value, sampled, reads);
+                return;
+            end
+            if (sampled > limit) begin
+                fail($sformatf("CONFIG_VALID not back in STATUS sampled %0.1f ns after the rst_n release (limit %0.1f ns)",
+                               sampled, limit));
+                return;
+            end
+        end
+    endtask
+
+    // Framing fault, then a core reset of 300 clk cycles with no block, then one of 1,500 in a search
+    task automatic status_through_long_resets(int cfg);
+        int e;
+        $display("%s: fill_last also set on fill beat 7, result taken with res_ready at 1", now_text());
+        e = add_entry(cfg + 1, -1, 7);
+        allow_all();
+        wait_done(e);
+        if (!exp_fill_error)
+            fail_now("bench: the framing fault was not sent");
+        check_status("after the framing fault");
+
+        core_phase();
+        status_through_reset(300, 1'b0, 1'b0);
+        wait_config_valid(1'b0);
+        check_status("after the long core reset cleared FILL_ERROR");
+
+        $display("%s: core reset of 1500 clk cycles in the search of a block, valids held", now_text());
+        e = add_entry(cfg + 4);
+        allow_all();
+        while (!(fill_done[e] && cand_done[e]))
+            @(negedge clk);
+        check_status($sformatf("in the search of entry %0d", e), 1);
+        if (res_seen[e])
+            fail_now("bench timing: the search ended before the core reset");
+        core_phase();
+        status_through_reset(1500, 1'b1, 1'b1);
+        wait_config_valid(1'b1);
+        wait_done(e);
+    endtask
+
+    task automatic run_reset_status();
+        int cfg;
+        load_set("config", cfg);
+        run_watchdog(20.0);
+        start_up();
+        status_through_long_resets(cfg);
+        finish_run();
+    endtask
+
     // Clear the bookkeeping, which has no initial value of its own
     function automatic void clear_state();
         for (int e = 0; e < MAX_ENTRIES; e++) begin
@@ -2001,6 +2151,7 @@ module cme_top_tb;
             "reset_core":   run_reset_core();
             "reset_ring":   run_reset_ring();
             "reset_both":   run_reset_both();
+            "reset_status": run_reset_status();
             default:        fail_now($sformatf("unknown test %s", test_name));
         endcase
     end
