@@ -405,3 +405,37 @@ its 2 s.
 The final drop's bench patch applies to the changed engine bench only with
 an offset, which ``make diffwtd-bench`` rejects until the patch is
 regenerated.
+
+After the STATUS mend
+---------------------
+
+The ring side of ``cdc_status`` now follows the core reset (``c2b899d``),
+and the top bench has the run ``reset_status`` (``7cc8ee4``). The top's
+functional set was run on the worktree of ``a6f85db``, ``signoff run
+signoff/cme_top.toml --only lock,design,bench,coverage,mutants -j 4``, and
+the final drop's in the same way on its patched copies. Every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Lines, branches
+   * - ``cme_top``
+     - 26 of 30
+     - 17 of 20
+     - 100%, 99.34% (299 of 301)
+   * - ``cme_top``, final drop
+     - 26 of 30
+     - 18 of 20
+     - 100%, 99.36% (312 of 314)
+
+The draw is renumbered by the added synchronizer. The configuration
+crossing's survivor 20 above is now 19 in both revisions (``~ring_acknowledge``
+stuck at 1 in ``u_cdc_config.ring_start``), and 22 keeps its number. The
+status crossing's survivor 102 is 102 in the first stepping and 103 in the
+final drop. The other survivors are those worked through above and in the
+final drop's function record: first stepping 3, 9, 91 and 109, final drop
+3, 9 and 92. No survivor lies in the new synchronizer.
+The engine's draw was not run again, since its RTL and bench are unchanged.
