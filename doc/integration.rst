@@ -611,10 +611,14 @@ figures has been measured for the final drop.
 Sign-off status
 ---------------
 
-The first stepping is signed off at both levels. Each level's ``signoff
-run`` gave SIGNOFF PASS, the project's own checks pass on the signed-off top
-with its eight engines, and ``signoff/pending`` holds no item. The final
-drop's engine is signed off, and its top is not.
+Both revisions' engines are signed off, and neither revision's top is
+signed off on the present RTL. The top's ``cdc_status`` now clears the ring
+side's STATUS while the core is in reset (interface specification, section
+Register ring), a change to the RTL of both tops and of no engine. The
+first stepping's top gave SIGNOFF PASS on the RTL before that change (files
+of a06f9bb), and the project's own checks passed on it. Its layout and
+views do not hold the change. New layout runs of both tops are in the
+run record Eleventh pass.
 
 .. list-table::
    :header-rows: 1
@@ -626,10 +630,10 @@ drop's engine is signed off, and its top is not.
    * - ``cme_engine``, first stepping
      - ``signoff run signoff/cme_engine.toml --record``, files of f638a92 with the post-route stage of 35dedf1 (run record Engine sign-off, section Sixth pass)
      - SIGNOFF PASS, 28 checks passed. Setup +27.8 ps at the slow corner, hold +8.2 ps at the fast corner, worst transition 265.6 ps, port skew 40.1 ps against 45.45 ps, 23.33 mW.
-   * - ``cme_top``, first stepping
+   * - ``cme_top``, first stepping, RTL before the STATUS change
      - ``signoff run signoff/cme_top.toml --record``, files of a06f9bb with the engine above (run record Eighth pass, section Sign-off after the hold repair stage)
      - SIGNOFF PASS, 29 checks passed. Setup +6.1 ps at the slow corner, hold +4.8 ps at the fast corner and +14.5 ps at the slow corner, no pin over 320 ps (worst 316.1 ps), clock pins up to 59.0 ps against 60 ps, port skew 21.0 ps, IR drop 1.08% on VDD and 0.90% on VSS, 193.5 mW.
-   * - ``cme_top``, first stepping, own checks
+   * - ``cme_top``, first stepping, RTL before the STATUS change, own checks
      - ``make flat-checks``, ``make sim-checks`` and ``make target-checks``, files of a06f9bb (run record Eighth pass, section Own checks after the hold repair stage)
      - All pass. Flat timing gives setup +6.1 ps at the slow corner and hold +4.8 ps at the fast corner. Engine means are within 55.3 ps of each other, and the worst register pair is 104.9 ps apart.
    * - ``cme_engine``, final drop
@@ -641,10 +645,11 @@ drop's engine is signed off, and its top is not.
 
 The following remains open:
 
-* The final drop's top is not signed off yet. Its detailed route ended
-  clean, and its post-route and hold repair stages have not ended (run
-  record Tenth pass). Its hand-off views have not been built, so the top
-  views you receive are the first stepping's. No run record gives the
+* Neither top is laid out or signed off with the STATUS change. The first
+  stepping's hand-off views of the top are those of the RTL before it.
+* The final drop's top is not signed off. Its hand-off views have not been
+  built, so the top views you receive are the first stepping's. No run
+  record gives the
   project's own checks on the final drop, and its idle power with
   COMPOUND_TYPE on and off has not been measured (run record Sixth pass,
   section Final drop's engine).
@@ -661,8 +666,8 @@ The following remains open:
 * The hand-off shift SDC counts the port delays of ``clk`` from an ungated
   register, unlike sign-off (see Hand-off views and run record Hand-off
   views, section Eighth pass).
-* The top's mutant survivors 20, 22 and 102, in the ring's configuration and
-  status crossings, stay open. They break the crossings' handshake rule,
+* The top's mutant survivors 19, 22 and 102 (103 in the final drop), in the
+  ring's configuration and status crossings, stay open. They break the crossings' handshake rule,
   which no bench that sign-off accepts can check (run record Mutant runs,
   section The cost port and the crossing handshakes).
 * The function checks of the final drop cannot see a mode lost in the first

@@ -431,6 +431,28 @@ the macros.
      - 13,149 after the first iteration, 0 after the 17th
      - 4,101.5
      - 13.9%
+   * - eleventh pass engine, empty build folder
+     - ``c2b899d``
+     - engine
+     - GDS and views
+     - not read in this pass
+     - not read
+     - not read
+     - not read
+     - 7,776 after the post-route stage's first iteration, 0 after the 7th
+     - not read
+     - not read
+   * - eleventh pass final drop engine, empty build folder
+     - ``c2b899d``
+     - engine (final drop)
+     - GDS and views
+     - not read in this pass
+     - not read
+     - not read
+     - not read
+     - 8,392 after the post-route stage's first iteration, 0 after the 7th, as in its signed-off build
+     - not read
+     - not read
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the

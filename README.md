@@ -15,8 +15,18 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the tenth pass (run records Eighth pass, Ninth pass and Tenth pass).
-Both levels of the first stepping are **signed off**: `signoff run
+This is the eleventh pass (run record Eleventh pass). **Neither revision's
+top is signed off on the present RTL.** The top's `cdc_status` now holds the
+ring side's STATUS at 0 while the core is in reset (`c2b899d`), so that a
+read never shows a status older than the interface specification allows
+(section Register ring). The top bench's run `reset_status` fails on the RTL
+before the change and passes on it. Both tops carry the module and no
+engine does. New layout runs of both tops from synthesis were started in
+this pass, after both engines had been rebuilt from an empty build folder.
+The rest of this section gives the state before the change.
+
+Both levels of the first stepping were **signed off** on the RTL before
+that change: `signoff run
 signoff/cme_engine.toml` gave SIGNOFF PASS with 28 checks passed on the
 fourth pass's engine after its post-route stage (run record Engine
 sign-off, section Sixth pass), and `signoff run signoff/cme_top.toml` gave
@@ -70,6 +80,9 @@ stepping's top, whose next build is a new one.
 
 ![Routed engine](runs/images/cme_engine_route.png)
 
+The top's layout figures below, at files of a06f9bb, are those of the RTL
+before the STATUS change.
+
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Pair rate of an engine | at most 128 cycles | 120 cycles (`bench_pair_cycles`) | engine sign-off run, files of f638a92 |
@@ -88,7 +101,7 @@ stepping's top, whose next build is a new one.
 | Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off, sixth pass |
 | Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 27.1 ps; all pins up to 265.6 ps | same run |
 | Channels between engines | at most 12 um | 10.32 um across, 10.09 um between the rows | top floorplan log, files of 925814a |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run signoff/cme_top.toml --record`, eighth pass, files of a06f9bb |
+| Top sign-off | SIGNOFF PASS | not on the present RTL; SIGNOFF PASS, 29 checks passed, on the RTL before the STATUS change | `signoff run signoff/cme_top.toml --record`, eighth pass, files of a06f9bb |
 | Top setup and hold at sign-off | met | setup +6.1 ps (slow); hold +4.8 ps at the fast corner, +14.5 ps at the slow corner | same run |
 | Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 59.0 ps; all pins up to 316.1 ps | same run |
 | Top port register skew | at most 45.45 ps | 21.0 ps | same run |
@@ -100,13 +113,13 @@ stepping's top, whose next build is a new one.
 | Skew across the hierarchy | engine means within 144.6 ps, pairs within 190 ps | engine means within 55.3 ps, worst pair 104.9 ps (slow corner) | `make flat-checks`, eighth pass, files of a06f9bb |
 | Scan shift and reset simulations | every chain shifts, no unknown control output | pass on both final netlists (2 and 18 chains) | `make sim-checks`, eighth pass, files of a06f9bb |
 | Engine bench mutants | 85% and 70% | 28 of 30, 19 of 20 | `signoff run --only ...,mutants`, a8526b7 |
-| Top bench mutants | 85% and 70% | 26 of 30, 17 of 20 (crossing survivors 20, 22, 102 open, run record Mutants) | `signoff run --only ...,mutants`, a8526b7 |
+| Top bench mutants | 85% and 70% | 26 of 30, 17 of 20 (crossing survivors 19, 22, 102 open, run record Mutant runs) | `signoff run --only ...,mutants`, a6f85db |
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
 | Final drop: engine sign-off | SIGNOFF PASS, pins unmoved | SIGNOFF PASS, 29 checks passed, `frozen` 0 changes; setup +46.0 ps, hold +7.6 ps | `signoff run signoff/cme_engine_diffwtd.toml --record`, sixth pass |
 | Final drop: added logic | about 8% | engine cells +4.0%, cell area +1.9%; top's own cells +0.9% | `make diffwtd-synth`, run record Final drop synthesis, d8db1a7 |
 | Final drop: pair rate and latency | at most 128 and 136 cycles | 120 and 135 cycles | `signoff run signoff/cme_engine_diffwtd.toml --only ...`, 8aad9ad |
 | Final drop: block time | about 1,900 cycles | 1,918 cycles | `signoff run signoff/cme_top_diffwtd.toml --only ...`, b0fed16 |
-| Final drop: mutants | 85% and 70% | engine 28 of 30, 19 of 20; top 26 of 30, 18 of 20 | final drop function runs, 8aad9ad and b0fed16 |
+| Final drop: mutants | 85% and 70% | engine 28 of 30, 19 of 20; top 26 of 30, 18 of 20 | final drop function runs, engine 8aad9ad, top a6f85db |
 
 RTL freeze is declared at commit dfdc960, the last RTL change (the top's
 clock-gate test enables from a register of their own, for a 513 ps setup
@@ -126,7 +139,7 @@ drop's top (post-route stage running) and release 1.0. The clean checkout's
 rebuild was started in the ninth pass. Both of its engines repeat their
 signed-off databases, views and GDS records, and its first stepping top, a new build since the fix above, has
 reached `10_eco`. The strip floorplan finding and the top's mutant survivors
-20, 22 and 102 stay open (run records Tenth pass and Mutants). The engine's 34,845 cells
+19, 22 and 102 stay open (run records Tenth pass and Mutant runs). The engine's 34,845 cells
 at `PIXELS = 2` stand as the corrected planned size, about 35,000 an engine
 and 296,000 in all (see `runs/engine_sizing.rst`).
 
