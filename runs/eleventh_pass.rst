@@ -96,7 +96,7 @@ Tops with the fix
 -----------------
 
 ``make THREADS=8`` of ``build/cme_top/13_hold_eco.odb`` and of
-``build/cme_top_diffwtd/13_hold_eco.odb`` were started at ``b1eba91`` with
+``build/cme_top_diffwtd/13_hold_eco.odb`` were started at ``5d21a90`` with
 the CI checks above passed on a clean clone of main. Both synthesized tops
 have 16,571 cells of their own in the synthesis report. The runs were in
 the power grid stage at the end of this pass, so neither top has a
@@ -105,6 +105,6 @@ placement, route, sign-off or own check with the fix yet.
 CI
 --
 
-``.ci/run`` in a clean clone of main at the mutant record's commit, with an
+``.ci/run`` in a clean clone of main at ``5d21a90``, with an
 empty HOME, passed every check (model, final drop copies, engine flow, top
 synthesis, the four functional sets, both early runs, floorplan).
