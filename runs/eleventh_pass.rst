@@ -98,9 +98,9 @@ Tops with the fix
 ``make THREADS=8`` of ``build/cme_top/13_hold_eco.odb`` and of
 ``build/cme_top_diffwtd/13_hold_eco.odb`` were started at ``5d21a90`` with
 the CI checks above passed on a clean clone of main. Both synthesized tops
-have 16,571 cells of their own in the synthesis report. The runs were in
-the power grid stage at the end of this pass, so neither top has a
-placement, route, sign-off or own check with the fix yet.
+have 16,571 cells of their own in the synthesis report. Both runs were in
+detailed placement at this record's last commit, so neither top has a
+placed or routed database, sign-off or own check with the fix yet.
 
 CI
 --
