@@ -98,9 +98,22 @@ Tops with the fix
 ``make THREADS=8`` of ``build/cme_top/13_hold_eco.odb`` and of
 ``build/cme_top_diffwtd/13_hold_eco.odb`` were started at ``5d21a90`` with
 the CI checks above passed on a clean clone of main. Both synthesized tops
-have 16,571 cells of their own in the synthesis report. Both runs were in
-detailed placement at this record's last commit, so neither top has a
-placed or routed database, sign-off or own check with the fix yet.
+have 16,571 cells of their own in the synthesis report. Both reached
+``10_eco`` in about 10 minutes from scan insertion and started their route
+stage side by side. From ``build/<top>/reports/10_eco.timing.txt``
+(functional mode):
+
+=====================  ==========  =========  =========  =============
+Top                    Setup slow  Hold slow  Hold fast  Hold buffers
+=====================  ==========  =========  =========  =============
+First stepping         +41.9 ps    +30.0 ps   +13.7 ps   3,824
+Final drop             +40.3 ps    +32.3 ps   +13.8 ps   3,914
+=====================  ==========  =========  =========  =============
+
+The previous first stepping build (clean clone, files of ``a645992``) read
++40.7 ps, +32.8 ps and +14.0 ps there. The routes were still running at
+this record's last commit, so neither top has a routed database, sign-off
+or own check with the fix yet.
 
 CI
 --
