@@ -8,9 +8,10 @@
 # the stage's own extraction read -1.7 ps of hold at the fast corner on two
 # paths into that register, where sign-off read the same figure.
 # This stage reads the post-route stage's own extraction at every corner,
-# repairs hold alone in both modes, and routes only the nets that the
-# repair changed, keeping every other wire. It changes nothing when no
-# hold path fails.
+# splits the loads of local nets whose wire takes a pin over the transition
+# limit, repairs hold in both modes, and routes only the nets that it
+# changed, keeping every other wire. It changes nothing when no pin is over
+# the limit and no hold path fails.
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
@@ -23,6 +24,14 @@ set hold_margin 4
 set setup_margin 5
 # The repair stops before routing beyond this many new or changed cells
 set hold_eco_cell_limit 40
+
+# Local nets are split where a load is within this share of its transition
+# limit, into groups of at most this many loads, each behind a buffer at its
+# centre, when the driver's paths have this much setup slack in ps
+set split_margin 2
+set split_group_size 12
+set split_buffer BUFx4f_ASAP7_75t_L
+set split_setup_room 10.0
 
 set corners {slow fast}
 if {[env_list MACRO_LIBS_typical] ne {}} {
@@ -63,22 +72,160 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Hold before the repair, and the repair in each mode
+# Hold before the repairs
 set misses_before {}
 foreach mode {func shift} {
   read_mode $mode
   report_stage_timing 13_hold_eco.before.$mode
   dict set misses_before $mode [llength [hold_misses]]
 }
-foreach mode {shift func} {
-  if {![dict get $misses_before $mode]} {
+
+#
+# Transition of local nets
+#
+
+# The post-route stage repairs a net whose wire takes a pin over the limit
+# only where it crosses the north row (FLW-0140). In the twelfth pass two
+# nets inside the strip, a BUFx6f to 32 AO22 inputs over 71 um and a BUFx10
+# to 52 loads, read 411.6 and 348.5 ps from drivers of 67.0 and 71.6 ps,
+# with most of their wire on M2 and M3 among the supply via stacks.
+proc slew_pins {margin} {
+  set count 5000
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count $count
+  set text [sta::redirect_string_end]
+  set pins {}
+  set listed 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> pin limit slew]} {
+      incr listed
+      if {$slew >= (1.0 - $margin / 100.0) * $limit} {
+        lappend pins [list $pin $slew $limit]
+      }
+    }
+  }
+  if {$listed >= $count && [llength $pins] == $listed} {
+    utl::error FLW 154 "more than $count pins lie within $margin% of their transition limit"
+  }
+  return $pins
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# The height of the north row of engines, 2 um inside its edges. A net
+# across it is the post-route stage's to repair, on M7.
+set north_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp $engine_regexp [$inst getName] -> index] && $index < $engine_columns} {
+    set north_y [list [expr {([[$inst getBBox] yMin] + 2 * $dbu) / double($dbu)}] [expr {([[$inst getBBox] yMax] - 2 * $dbu) / double($dbu)}]]
+  }
+}
+if {![llength $north_y]} {
+  utl::error FLW 159 "found no engine of the north row"
+}
+lassign $north_y y0 y1
+
+# Collect the nets whose wire, not their driver, gives the slew
+read_mode func
+set split_nets {}
+foreach entry [slew_pins $split_margin] {
+  lassign $entry pin slew limit
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+  if {$iterm in {"" NULL}} {
+    utl::warn FLW 155 "port $pin reads [format %.1f $slew] ps against $limit ps; not repaired here"
     continue
   }
+  set net [$iterm getNet]
+  set name [$net getName]
+  set driver [net_driver $net]
+  if {[$net getSigType] eq "CLOCK" || $driver eq "" || [llength [$net getBTerms]]} {
+    utl::warn FLW 156 "net $name reads [format %.1f $slew] ps at $pin and is a clock net, a port's net or has no driving cell; not repaired here"
+    continue
+  }
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] found x y
+    lappend ys [expr {$y / double($dbu)}]
+  }
+  if {[tcl::mathfunc::min {*}$ys] < $y0 && [tcl::mathfunc::max {*}$ys] > $y1} {
+    utl::warn FLW 161 "net $name reads [format %.1f $slew] ps at $pin and crosses the north row; not repaired here"
+    continue
+  }
+  set driver_slew [get_property [get_pins [pin_name $driver]] slew_max]
+  if {$driver_slew > 0.5 * $slew} {
+    utl::warn FLW 157 "net $name reads [format %.1f $slew] ps at $pin from its driver ([format %.1f $driver_slew] ps); not repaired here"
+    continue
+  }
+  if {![dict exists $split_nets $name] || [lindex [dict get $split_nets $name] 1] < $slew} {
+    dict set split_nets $name [list $net $slew $driver_slew]
+  }
+}
+
+# Split each net's loads, in order along the longer side of their box
+set split_count 0
+dict for {name entry} $split_nets {
+  lassign $entry net slew driver_slew
+  set driver [net_driver $net]
+  set paths [find_timing_paths -through [get_pins [pin_name $driver]] -path_delay max]
+  set room [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1000.0}]
+  if {$room < $split_setup_room} {
+    utl::warn FLW 158 "net $name reads [format %.1f $slew] ps, and paths through its driver have [format %.1f $room] ps of setup slack; not repaired here"
+    continue
+  }
+  set loads {}
+  foreach term [$net getITerms] {
+    if {$term ne $driver} {
+      lassign [$term getAvgXY] found x y
+      lappend loads [list [pin_name $term] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set groups [expr {max(2, int(ceil([llength $loads] / double($split_group_size))))}]
+  set per_group [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $per_group} {
+    set group [lrange $loads $first [expr {$first + $per_group - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell $split_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+      -location [list $x $y] -buffer_name split_load -net_name split_load_net
+    incr split_count
+  }
+  puts [format "Split net %s (%.1f ps at its worst load, driver %.1f ps, %.1f ps of setup slack): %d loads behind %d buffers" \
+    $name $slew $driver_slew $room [llength $loads] [expr {int(ceil([llength $loads] / double($per_group)))}]]
+}
+if {$split_count > $hold_eco_cell_limit} {
+  utl::error FLW 160 "the nets' splits added $split_count buffers, more than $hold_eco_cell_limit"
+}
+connect_supplies
+
+#
+# Hold
+#
+
+# Repair each mode that misses hold after the splits
+foreach mode {shift func} {
   read_mode $mode
+  if {![llength [hold_misses]]} {
+    continue
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   connect_supplies
 }
-set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+set added [expr {[llength [$block getInsts]] - [dict size $cells_before] - $split_count}]
 if {$added > $hold_eco_cell_limit} {
   utl::error FLW 151 "the hold repair added $added cells, more than $hold_eco_cell_limit"
 }
@@ -181,7 +328,8 @@ write_reports_to 13_hold_eco.summary.txt {
   dict for {mode count} $misses_before {
     puts "hold endpoints failing before, $mode mode: $count"
   }
-  puts "cells added                 $added"
+  puts "split buffers added         $split_count"
+  puts "hold buffers added          $added"
   puts "cells added or changed      [llength $changed_cells]"
   foreach inst $changed_cells {
     puts "  [$inst getName] [[$inst getMaster] getName]"
