@@ -77,3 +77,44 @@ a spacing fault, each between a signal net and VDD or VSS on M3, at the
 M2-to-M7 supply via stacks of the strip (x 120 to 370 um, y 263 to 289 um).
 The final drop's route was started again at 17:12, behind the first
 stepping's stubborn iterations.
+
+The first stepping's route ended clean in its 17th iteration (11,630,
+2,634, 2,492, 278, 56, 39, 37, 36, 36, 4, 4, 2, 2, 1, 1, 1, 0), 2 h 36 min
+for the stage and 2 h 12 min of detailed route (14 h 1 min of CPU), at a
+peak of 36.3 GB. Its post-route stage read the routed top from its own
+extraction (``build/cme_top/reports/12_route_eco.before.func.timing.txt``)::
+
+   slow     setup WNS    -39.0 ps  TNS      -67.7 ps  hold WNS     19.7 ps  TNS        0.0 ps
+   typical  setup WNS    150.7 ps  TNS        0.0 ps  hold WNS      8.3 ps  TNS        0.0 ps
+   fast     setup WNS    206.8 ps  TNS        0.0 ps  hold WNS     -3.4 ps  TNS      -12.3 ps
+
+The worst setup endpoint is the enable of ``u_dispatch.g_engine[3].u_gate_hold``.
+The stage moved 158 nets to M7 across the north row, resized 135 drivers,
+buffered 35 nets beside their drivers, clocked the two early port registers later
+(``fill_ready_q_reg`` 72.8 ps and ``u_fill_intake.capture_valid_q_reg``
+73.5 ps before the mean, 3 clock buffers each), split the wires of three
+clock pins, swapped three cells to a faster threshold voltage and added
+134 hold buffers, for +5.0 ps of setup and +6.0 ps of hold at the fast
+corner on its estimates.
+
+Transition of local nets
+------------------------
+
+The post-route stage also warned (``FLW-0140``) of two nets inside the
+strip over the 320 ps transition limit that it does not repair, since they
+do not cross the north row. ``net5357``, a BUFx6f to 32 AO22 inputs spread
+over 71 um, reads 411.6 ps at its worst load from a driver slew of
+67.0 ps, and ``net4860``, a BUFx10 to 52 loads, 348.5 ps from 71.6 ps. The
+first has 62 um of wire on M2 and 75 um on M3 with 234 vias, among the
+strip's supply via stacks. Sign-off's electrical check would fail on both.
+
+The top's hold repair stage now splits such nets first (``cf717e5``). A
+net whose wire, not its driver, takes a load within 2% of its limit, and
+that does not cross the north row, gets its loads sorted along the longer
+side of their box and split into groups of at most 12, each behind a
+BUFx4f at the group's centre, when the paths through its driver have at
+least 10 ps of setup slack. The new cells are legalized and routed with
+the hold buffers. On a scratch run up to that step on the routed top
+(``11_route``), the stage split exactly these two nets (3 and 5 buffers,
+71.7 and 170.9 ps of setup slack) and left the 122 crossing nets, which the
+post-route stage moves to M7, alone.
