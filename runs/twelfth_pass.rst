@@ -97,6 +97,16 @@ clock pins, swapped three cells to a faster threshold voltage and added
 134 hold buffers, for +5.0 ps of setup and +6.0 ps of hold at the fast
 corner on its estimates.
 
+The post-route stage's detailed route (2,872, 624, 523, 27, 13, 13
+violations) then grew from 16 GB to 33.1 GB in its 6th stubborn-tile
+iteration, while the final drop's route ran beside it at about 14 GB, and
+the kernel stopped it at 19:00 (``Killed process ... (openroad.bin)
+total-vm:35636704kB, anon-rss:33117140kB``). The stubborn iterations of
+this router need up to 36 GB on the top, whether in the route stage or in
+the post-route stage's patch, so from here only one top's detailed route
+runs at a time. The first stepping's post-route stage is to start again
+once the final drop's route stage has ended.
+
 Transition of local nets
 ------------------------
 
