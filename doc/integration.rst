@@ -617,8 +617,9 @@ side's STATUS while the core is in reset (interface specification, section
 Register ring), a change to the RTL of both tops and of no engine. The
 first stepping's top gave SIGNOFF PASS on the RTL before that change (files
 of a06f9bb), and the project's own checks passed on it. Its layout and
-views do not hold the change. New layout runs of both tops are in the
-run record Eleventh pass.
+views do not hold the change. Both engines gave SIGNOFF PASS again after a
+rebuild from an empty build folder, with the figures below. The new layout
+runs of both tops are in the run records Eleventh pass and Twelfth pass.
 
 .. list-table::
    :header-rows: 1

@@ -15,15 +15,19 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the eleventh pass (run record Eleventh pass). **Neither revision's
-top is signed off on the present RTL.** The top's `cdc_status` now holds the
-ring side's STATUS at 0 while the core is in reset (`c2b899d`), so that a
-read never shows a status older than the interface specification allows
-(section Register ring). The top bench's run `reset_status` fails on the RTL
-before the change and passes on it. Both tops carry the module and no
-engine does. New layout runs of both tops from synthesis were started in
-this pass, after both engines had been rebuilt from an empty build folder.
-The rest of this section gives the state before the change.
+This is the twelfth pass (run records Eleventh pass and Twelfth pass).
+**Neither revision's top is signed off on the present RTL.** The top's
+`cdc_status` now holds the ring side's STATUS at 0 while the core is in
+reset (`c2b899d`), so that a read never shows a status older than the
+interface specification allows (section Register ring). The top bench's
+run `reset_status` fails on the RTL before the change and passes on it.
+Both tops carry the module and no engine does. Both engines, rebuilt from
+an empty build folder, gave SIGNOFF PASS again with the figures below. The
+first stepping's top with the change is routed with no router violation,
+and its post-route and hold repair stages have not ended. The final drop's
+top is in its route stage. Two detailed routes of the top do not fit in
+the machine's memory together, so they run one at a time. The rest of this
+section gives the state before the change.
 
 Both levels of the first stepping were **signed off** on the RTL before
 that change: `signoff run
@@ -91,7 +95,7 @@ before the STATUS change.
 | Block time | about 1,900 cycles | 1,909 cycles (`bench_block_cycles`) | top bench, dfdc960 |
 | Engine cells | about 35,000 (corrected plan) | 34,845 at synthesis, `PIXELS = 2` | engine sign-off run, files of f638a92 |
 | Top cells, own logic | about 16,000 (corrected plan) | 16,474 at synthesis, engines excluded | `make top-synth`, 441e197 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/cme_engine.toml --record`, sixth pass, post-route stage of 35dedf1 on files of f638a92 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/cme_engine.toml --record`, sixth pass, post-route stage of 35dedf1 on files of f638a92; again with the same figures on the rebuild from an empty build folder, run record Twelfth pass, 4b916da |
 | Engine setup slack, sign-off, slow corner | met | +27.8 ps | same run |
 | Engine hold slack, sign-off | met | +8.2 ps at the fast corner, +30.7 ps at the slow corner | same run |
 | Engine standard-cell utilization | 51% | 51.37% routed (cells and taps), 51.9% in the fourth pass's flow log | `scripts/check_final.py`, files of 1706672 |
@@ -115,7 +119,7 @@ before the STATUS change.
 | Engine bench mutants | 85% and 70% | 28 of 30, 19 of 20 | `signoff run --only ...,mutants`, a8526b7 |
 | Top bench mutants | 85% and 70% | 26 of 30, 17 of 20 (crossing survivors 19, 22, 102 open, run record Mutant runs) | `signoff run --only ...,mutants`, a6f85db |
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
-| Final drop: engine sign-off | SIGNOFF PASS, pins unmoved | SIGNOFF PASS, 29 checks passed, `frozen` 0 changes; setup +46.0 ps, hold +7.6 ps | `signoff run signoff/cme_engine_diffwtd.toml --record`, sixth pass |
+| Final drop: engine sign-off | SIGNOFF PASS, pins unmoved | SIGNOFF PASS, 29 checks passed, `frozen` 0 changes; setup +46.0 ps, hold +7.6 ps | `signoff run signoff/cme_engine_diffwtd.toml --record`, sixth pass; again with the same figures on the rebuild, run record Twelfth pass, 4b916da |
 | Final drop: added logic | about 8% | engine cells +4.0%, cell area +1.9%; top's own cells +0.9% | `make diffwtd-synth`, run record Final drop synthesis, d8db1a7 |
 | Final drop: pair rate and latency | at most 128 and 136 cycles | 120 and 135 cycles | `signoff run signoff/cme_engine_diffwtd.toml --only ...`, 8aad9ad |
 | Final drop: block time | about 1,900 cycles | 1,918 cycles | `signoff run signoff/cme_top_diffwtd.toml --only ...`, b0fed16 |
@@ -133,13 +137,14 @@ pass). The fifth pass runs the fill intake's control registers on the free
 clock at 17f311b, since their gate's enable missed setup by 129.9 ps in the
 strip floorplan's trial (run record Fifth pass).
 
-Open at this pass: no sign-off item of the first stepping (`signoff/pending`
-is empty). Not done are one `make signoff` from a clean checkout, the final
-drop's top (post-route stage running) and release 1.0. The clean checkout's
-rebuild was started in the ninth pass. Both of its engines repeat their
-signed-off databases, views and GDS records, and its first stepping top, a new build since the fix above, has
-reached `10_eco`. The strip floorplan finding and the top's mutant survivors
-19, 22 and 102 stay open (run records Tenth pass and Mutant runs). The engine's 34,845 cells
+Open at this pass: both tops' layout with the STATUS change, their
+sign-off runs, own checks and hand-off views. `signoff/pending` is empty,
+since no top sign-off run has been made on the present RTL yet. Not done
+are one `make signoff` from a clean checkout and release 1.0. In the
+clean checkout's rebuild of the ninth and tenth passes both engines
+repeated their signed-off databases, views and GDS records. The strip
+floorplan finding and the top's mutant survivors 19, 22 and 102 stay open
+(run records Tenth pass and Mutant runs). The engine's 34,845 cells
 at `PIXELS = 2` stand as the corrected planned size, about 35,000 an engine
 and 296,000 in all (see `runs/engine_sizing.rst`).
 
