@@ -453,6 +453,39 @@ the macros.
      - 8,392 after the post-route stage's first iteration, 0 after the 7th, as in its signed-off build
      - not read
      - not read
+   * - twelfth pass engine, sign-off of the eleventh pass's build
+     - ``4b916da``
+     - engine
+     - SIGNOFF PASS
+     - +27.8 (sign-off)
+     - 0.0
+     - +30.7 / +8.2 (sign-off)
+     - not read
+     - 0 (sign-off's drc)
+     - 5,257.3
+     - 62.3% with the macros (sign-off's figure)
+   * - twelfth pass final drop engine, sign-off of the eleventh pass's build
+     - ``4b916da``
+     - engine (final drop)
+     - SIGNOFF PASS
+     - +46.0 (sign-off)
+     - 0.0
+     - +30.5 / +7.6 (sign-off)
+     - not read
+     - 0 (sign-off's drc)
+     - 5,409.7
+     - 63.5% with the macros (sign-off's figure)
+   * - twelfth pass top, route stage
+     - ``4b916da``, eight threads
+     - top
+     - detailed route ended clean; post-route stage stopped by the kernel at 33.1 GB
+     - -39.0 (own extraction)
+     - -67.7 (own extraction)
+     - +19.7 / -3.4 (own extraction)
+     - 0
+     - 11,630 after the first iteration, 0 after the 17th
+     - 4,091.7
+     - 13.9%
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the
