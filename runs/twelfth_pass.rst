@@ -128,3 +128,11 @@ the hold buffers. On a scratch run up to that step on the routed top
 (``11_route``), the stage split exactly these two nets (3 and 5 buffers,
 71.7 and 170.9 ps of setup slack) and left the 122 crossing nets, which the
 post-route stage moves to M7, alone.
+
+CI
+--
+
+``.ci/run`` in a clean clone of main at ``bb9c9c4``, with an empty HOME,
+passed every check in 16 min 4 s (model, final drop copies, engine flow,
+top synthesis, the four functional sets, both early runs, floorplan). The
+later commits change run records and documents only.
