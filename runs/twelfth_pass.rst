@@ -75,8 +75,10 @@ would be the one kept. Both routes then stood at 36 violations after the
 In the first stepping's report of the 9th iteration, 35 are shorts and one
 a spacing fault, each between a signal net and VDD or VSS on M3, at the
 M2-to-M7 supply via stacks of the strip (x 120 to 370 um, y 263 to 289 um).
-The final drop's route was started again at 17:12, behind the first
-stepping's stubborn iterations.
+The final drop's route was started again at 17:12, stopped at 17:25 when
+the first stepping's route had grown to 34.6 GB and 3.4 GB were left free,
+and started a third time at 17:34, when the first stepping's route had
+ended.
 
 The first stepping's route ended clean in its 17th iteration (11,630,
 2,634, 2,492, 278, 56, 39, 37, 36, 36, 4, 4, 2, 2, 1, 1, 1, 0), 2 h 36 min
@@ -106,6 +108,24 @@ this router need up to 36 GB on the top, whether in the route stage or in
 the post-route stage's patch, so from here only one top's detailed route
 runs at a time. The first stepping's post-route stage is to start again
 once the final drop's route stage has ended.
+
+The final drop's route of 17:34 repeated the killed run's counts and
+ended clean in its 19th iteration (10,703, 2,426, 2,148, 201, 44, 40, 38,
+36, 36, 5, 6, 6, 2, 2, 2, 2, 1, 0) at 19:52, at a peak of about 31 GB
+alone. Its make was then ended at the start of its post-route stage, and
+the first stepping's post-route stage was started again by ``make
+THREADS=8`` of ``build/cme_top/13_hold_eco.odb`` at ``727549e``. The routed
+final drop read from its extraction by the post-route stage's own reading
+code, up to its repairs, in a scratch folder::
+
+   slow     setup WNS    -44.6 ps  TNS     -466.8 ps  hold WNS     21.9 ps  TNS        0.0 ps
+   typical  setup WNS    128.2 ps  TNS        0.0 ps  hold WNS      8.3 ps  TNS        0.0 ps
+   fast     setup WNS    175.9 ps  TNS        0.0 ps  hold WNS     -0.9 ps  TNS       -0.9 ps
+
+Of its 28 failing setup endpoints, the worst is the enable of
+``u_rank.u_gate_control`` and most of the rest are first-stage ranking keys
+and two window registers of the search control, as in earlier routed tops.
+It has no local net over the transition limit (no ``FLW-0140``).
 
 Transition of local nets
 ------------------------
