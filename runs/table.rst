@@ -486,6 +486,17 @@ the macros.
      - 11,630 after the first iteration, 0 after the 17th
      - 4,091.7
      - 13.9%
+   * - twelfth pass final drop top, route stage
+     - ``4b916da``, eight threads
+     - top (final drop)
+     - detailed route ended clean; post-route stage not yet run
+     - -44.6 (own extraction, 28 endpoints)
+     - -466.8 (own extraction)
+     - +21.9 / -0.9 (own extraction)
+     - 0
+     - 10,703 after the first iteration, 0 after the 19th
+     - not read
+     - not read
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the

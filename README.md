@@ -22,10 +22,9 @@ reset (`c2b899d`), so that a read never shows a status older than the
 interface specification allows (section Register ring). The top bench's
 run `reset_status` fails on the RTL before the change and passes on it.
 Both tops carry the module and no engine does. Both engines, rebuilt from
-an empty build folder, gave SIGNOFF PASS again with the figures below. The
-first stepping's top with the change is routed with no router violation,
-and its post-route and hold repair stages have not ended. The final drop's
-top is in its route stage. Two detailed routes of the top do not fit in
+an empty build folder, gave SIGNOFF PASS again with the figures below. Both
+tops with the change are routed with no router violation. Their
+post-route and hold repair stages have not ended. Two detailed routes of the top do not fit in
 the machine's memory together, so they run one at a time. The rest of this
 section gives the state before the change.
 
