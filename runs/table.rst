@@ -487,7 +487,7 @@ the macros.
      - 4,091.7
      - 13.9%
    * - twelfth pass final drop top, route stage
-     - ``4b916da``, eight threads
+     - ``7a3db75``, eight threads
      - top (final drop)
      - detailed route ended clean; post-route stage not yet run
      - -44.6 (own extraction, 28 endpoints)

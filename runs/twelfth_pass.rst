@@ -77,8 +77,8 @@ a spacing fault, each between a signal net and VDD or VSS on M3, at the
 M2-to-M7 supply via stacks of the strip (x 120 to 370 um, y 263 to 289 um).
 The final drop's route was started again at 17:12, stopped at 17:25 when
 the first stepping's route had grown to 34.6 GB and 3.4 GB were left free,
-and started a third time at 17:34, when the first stepping's route had
-ended.
+and started a third time at 17:34 (at ``7a3db75``), when the first
+stepping's route had ended.
 
 The first stepping's route ended clean in its 17th iteration (11,630,
 2,634, 2,492, 278, 56, 39, 37, 36, 36, 4, 4, 2, 2, 1, 1, 1, 0), 2 h 36 min
