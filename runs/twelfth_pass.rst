@@ -127,6 +127,12 @@ Of its 28 failing setup endpoints, the worst is the enable of
 and two window registers of the search control, as in earlier routed tops.
 It has no local net over the transition limit (no ``FLW-0140``).
 
+Both routed tops were drawn by ``flow/lib/layout_image.py`` from their
+``11_route.def``: ``runs/images/cme_top_route_twelfth_pass.png`` and
+``runs/images/cme_top_diffwtd_route_twelfth_pass.png``. Both show the
+arrangement of the tenth pass's picture, with the M7 nets across the north
+row and the strip's wiring along the north edge.
+
 Transition of local nets
 ------------------------
 
