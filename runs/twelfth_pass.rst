@@ -133,6 +133,32 @@ Both routed tops were drawn by ``flow/lib/layout_image.py`` from their
 arrangement of the tenth pass's picture, with the M7 nets across the north
 row and the strip's wiring along the north edge.
 
+First stepping's post-route stage
+---------------------------------
+
+Started again at 19:52 with the machine to itself, the first stepping's
+post-route stage repeated the stopped run's repairs (656 nets routed again
+for 316 new or changed cells, 158 nets moved to M7) and its detailed route
+ended clean after 7 iterations (2,872, 624, 523, 27, 13, 13, 0) at about
+21:20, at about 16 GB. Its own extraction of the routed patch
+(``build/cme_top/reports/12_route_eco.routed.*``)::
+
+   func   slow     setup WNS      5.2 ps  TNS        0.0 ps  hold WNS     24.5 ps  TNS        0.0 ps
+   func   fast     setup WNS    211.7 ps  TNS        0.0 ps  hold WNS      3.9 ps  TNS        0.0 ps
+   shift  fast     setup WNS    221.4 ps  TNS        0.0 ps  hold WNS      6.0 ps  TNS        0.0 ps
+   64 pins over their transition limit in the func mode after the repair
+
+Setup and hold are met on the stage's extraction, but 64 pins are over the
+320 ps limit. 56 of them are the loads of the two local nets below. The
+others, as the hold stage lists them, are on five nets that the stage had
+moved to M7 across the north row and that still read 325.7 to 420.9 ps
+(``net6082`` at ``wire14892/A`` the worst, whose driver the stage had sized
+from BUFx3 to BUFx12f at 362.7 ps), and on two local nets whose own drivers
+give 312 to 320 ps (``_08844_``, ``_07536_``). Neither kind is repaired by
+the post-route or the hold stage, so sign-off's electrical check would fail
+on them. The hold stage started at 21:23 and was still running at this
+record's last commit.
+
 Transition of local nets
 ------------------------
 
