@@ -486,6 +486,17 @@ the macros.
      - 11,630 after the first iteration, 0 after the 17th
      - 4,091.7
      - 13.9%
+   * - twelfth pass top, post-route stage
+     - ``727549e``, eight threads
+     - top
+     - post-route stage ended; 64 pins over the transition limit
+     - +5.2 (own extraction)
+     - 0.0 (own extraction)
+     - +24.5 / +3.9 (own extraction)
+     - 0
+     - 2,872 after the first iteration, 0 after the 7th
+     - 4,132.3
+     - 14.0%
    * - twelfth pass final drop top, route stage
      - ``7a3db75``, eight threads
      - top (final drop)
