@@ -23,8 +23,13 @@ interface specification allows (section Register ring). The top bench's
 run `reset_status` fails on the RTL before the change and passes on it.
 Both tops carry the module and no engine does. Both engines, rebuilt from
 an empty build folder, gave SIGNOFF PASS again with the figures below. Both
-tops with the change are routed with no router violation. Their
-post-route and hold repair stages have not ended. Two detailed routes of the top do not fit in
+tops with the change are routed with no router violation. The first
+stepping's post-route stage met setup (+5.2 ps) and hold (+3.9 ps at the
+fast corner) on its own extraction but left 64 pins over the 320 ps
+transition limit. Its hold repair stage now splits the two local nets that
+carry 56 of them, and the other pins, on nets across the north row and
+behind weak drivers, are not yet repaired. Neither top's hold repair stage
+has ended. Two detailed routes of the top do not fit in
 the machine's memory together, so they run one at a time. The rest of this
 section gives the state before the change.
 
