@@ -159,6 +159,28 @@ the post-route or the hold stage, so sign-off's electrical check would fail
 on them. The hold stage started at 21:23 and was still running at this
 record's last commit.
 
+The stage's routed database, written out as DEF in a scratch folder, shows
+what the crossing nets ran on (wire length by layer, um):
+
+=========================  ====================  =====  =====  =====  =====  =====  =====
+Net                        Driver                M2     M3     M4     M5     M6     M7
+=========================  ====================  =====  =====  =====  =====  =====  =====
+``net6082``                BUFx12f               12.2   12.4   35.2   21.9   13.7   137.2
+``eng_pair_data[356]``     INVx13                12.4   35.3   14.8   26.3   26.2   121.0
+``net6087``                BUFx12f               0      2.8    41.6   47.7   33.9   132.5
+``eng_cost_tag[20]``       engine pin            0      0      15.1   134.2  0      0
+``eng_pair_data[311]``     INVx13                0      0.1    1.1    125.4  10.2   0
+=========================  ====================  =====  =====  =====  =====  =====  =====
+
+The first three are on M7 across the row and still carry about 95 um on
+M2 to M6 at their ends, for about 230 um in all. The last two were not
+among the nets that the stage moved, since they read under its 90% margin
+on the route stage's extraction, and its own patch moved them onto 125 to
+134 um of M5 beside the row. A second round of the post-route stage's
+transition repairs on its own extraction (M7 and a buffer beside the
+driver for crossing nets, the strongest equivalent driver for the two
+driver-limited nets) is the next change, and has not been written or run.
+
 Transition of local nets
 ------------------------
 
