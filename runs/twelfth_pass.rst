@@ -175,7 +175,9 @@ Net                        Driver                M2     M3     M4     M5     M6 
 The first three are on M7 across the row and still carry about 95 um on
 M2 to M6 at their ends, for about 230 um in all. The last two were not
 among the nets that the stage moved, and run on 125 to 134 um of M5 beside
-the row. Whether the stage's patch routed them again was not checked. A second round of the post-route stage's
+the row, with the same wire length on each layer as in the route stage's
+database. Why their slew rose past the limit on the same wires was not
+traced. A second round of the post-route stage's
 transition repairs on its own extraction (M7 and a buffer beside the
 driver for crossing nets, the strongest equivalent driver for the two
 driver-limited nets) is the next change, and has not been written or run.
