@@ -10,10 +10,11 @@
 # This stage reads the post-route stage's own extraction at every corner,
 # repairs the nets across the north row that still take a pin near the
 # transition limit, sizes the drivers of local nets whose own slew does so,
-# splits the loads of local nets whose wire does so, repairs hold in both
-# modes, and routes only the nets that it changed, keeping every other
-# wire. It changes nothing when no pin is near the limit and no hold path
-# fails.
+# splits the loads of local nets whose wire does so, buffers groups of
+# clock pins over the clock pin limit, sizes cells on paths that miss
+# setup, repairs hold in both modes, and routes only the nets that it
+# changed, keeping every other wire. It changes nothing when no pin is near
+# a limit and no path fails.
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
@@ -475,10 +476,148 @@ dict for {name entry} $split_nets {
     $name $slew $driver_slew $room [llength $loads] [expr {int(ceil([llength $loads] / double($per_group)))}]]
 }
 set transition_buffers [expr {$transition_buffers + $split_count}]
+
+#
+# Clock pins
+#
+
+# Sign-off holds each register clock pin to 60 ps at the typical corner.
+# The global router routes a leaf clock net as a signal, so that a leaf net
+# that the post-route stage routes again can come back on M2 and M3: in the
+# thirteenth pass the first stepping's top read 8 clock pins at 61.4 to
+# 65.8 ps on two such nets, 12 to 70 um from leaf buffers of 19.5 and
+# 21.7 ps, and the final drop's top read 5 pins at 64.9 to 65.8 ps, 45 to
+# 73 um from a leaf buffer of 35.2 ps. Each net with clock pins over the
+# target takes a clock buffer for each group of those pins, where a group
+# holds pins within clock_group_span of the next along the longer side of
+# their box. The buffer stands on the line from the driver to the group's
+# centre, back from the centre by half the way for one pin, a quarter for
+# two and so on, since the wire before it carries one load and the wire
+# after it the group's. The group's registers launch later by the buffer,
+# so a group whose paths have less setup slack than clock_setup_room is left
+# with a warning, as is a port register, whose clock sign-off holds near the
+# mean arrival.
+set clock_slew_limit 60.0
+set clock_slew_margin 10
+set clock_group_span 20.0
+set clock_setup_room 20.0
+proc typical_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set scenes [list [sta::find_scene typical]]
+  return [tcl::mathfunc::max [$vertex slew_scenes_string rise $scenes max 0 2] \
+    [$vertex slew_scenes_string fall $scenes max 0 2]]
+}
+# Worst setup slack in ps of the paths from the given clock pins
+proc launch_room {pins} {
+  set paths [sta::find_timing_paths -from $pins -path_delay max]
+  if {![llength $paths]} {
+    return 1000.0
+  }
+  return [expr {1e12 * [[lindex $paths 0] slack]}]
+}
+set clock_fixes {}
+if {"typical" ni $corners} {
+  utl::warn FLW 167 "no typical views: clock pin slews are not repaired here"
+} else {
+  read_mode func
+  source $::env(FLOW_DIR)/cme_top/clock_skew.tcl
+  set clock_target [expr {(1.0 - $clock_slew_margin / 100.0) * $clock_slew_limit}]
+  set clock_pins [all_registers -clock_pins]
+  lappend clock_pins {*}[get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == CLK"]
+  set over_nets {}
+  foreach pin $clock_pins {
+    set slew [typical_slew $pin]
+    if {$slew > $clock_target} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend over_nets [[$iterm getNet] getName] [list $iterm $slew]
+    }
+  }
+  dict for {name entries} $over_nets {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    lassign [pin_xy $driver] driver_x driver_y
+    set driver_slew [typical_slew [get_pins [pin_name $driver]]]
+    set loads {}
+    foreach entry $entries {
+      lassign $entry iterm slew
+      set cell [get_full_name [get_cells -of_objects [get_pins [pin_name $iterm]]]]
+      if {[dict exists $port_names $cell]} {
+        utl::warn FLW 168 "clock pin [pin_name $iterm] of the port register $cell reads [format %.1f $slew] ps at the typical corner; not repaired here"
+        continue
+      }
+      lappend loads [list $iterm $slew {*}[pin_xy $iterm]]
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 2}]
+    set ys [lmap load $loads {lindex $load 3}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
+    set loads [lsort -real -index $axis $loads]
+    set groups {}
+    set group {}
+    foreach load $loads {
+      if {[llength $group] && [lindex $load $axis] - [lindex $group end $axis] > $clock_group_span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    lappend groups $group
+    foreach group $groups {
+      set pins [lmap load $group {get_pins [pin_name [lindex $load 0]]}]
+      set worst [tcl::mathfunc::max {*}[lmap load $group {lindex $load 1}]]
+      set room [launch_room $pins]
+      if {$room < $clock_setup_room} {
+        utl::warn FLW 169 "[llength $group] clock pin(s) of net $name read up to [format %.1f $worst] ps at the typical corner, and paths from them have [format %.1f $room] ps of setup slack; not repaired here"
+        continue
+      }
+      set count [llength $group]
+      set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / $count}]
+      set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 3}]] / $count}]
+      set back [expr {0.5 / $count}]
+      set x [expr {$centre_x + $back * ($driver_x - $centre_x)}]
+      set y [expr {$centre_y + $back * ($driver_y - $centre_y)}]
+      set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_group_buffer -net_name clock_group_net]
+      [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+      lappend clock_fixes [format "%s: %d pin(s) up to %.1f ps, driver %.1f ps, buffer at %.1f %.1f um" $name $count $worst $driver_slew $x $y]
+      puts "Clock net [lindex $clock_fixes end]"
+    }
+  }
+}
+set transition_buffers [expr {$transition_buffers + [llength $clock_fixes]}]
 if {$transition_buffers > $hold_eco_cell_limit} {
   utl::error FLW 160 "the transition repairs added $transition_buffers buffers, more than $hold_eco_cell_limit"
 }
 connect_supplies
+
+#
+# Setup
+#
+
+# The post-route stage sizes for setup before its detailed route and times
+# the nets that it routes again without their wires. In the thirteenth pass
+# the final drop's top read +6.6 ps of setup there before its route and
+# -21.1 ps at the slow corner from its own extraction after it. A top that
+# misses setup on that extraction is sized here, before the hold repair,
+# with no new cells.
+proc worst_setup {} {
+  set paths [sta::find_timing_paths -path_delay max -group_path_count 1]
+  if {![llength $paths]} {
+    return 1000.0
+  }
+  return [expr {1e12 * [[lindex $paths 0] slack]}]
+}
+read_mode func
+set setup_before [worst_setup]
+set setup_after $setup_before
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -max_passes 100
+  connect_supplies
+  set setup_after [worst_setup]
+  puts [format "Setup repair by sizing: %.1f ps before, %.1f ps after" $setup_before $setup_after]
+}
 
 #
 # Hold
@@ -575,39 +714,38 @@ if {[llength $changed_cells]} {
   global_route -congestion_report_file $report_dir/13_hold_eco.congestion.rpt -verbose
   puts "Routing [dict size $nets] nets again: [llength $changed_cells] new or changed cells"
 
-  # The router can stop on a pin without an access point on a cell that
-  # the repair did not touch: drop that cell's nets' wires and route again
-  set_routing_layers -signal $signal_layers -clock $clock_layers
+  # Route in detail in sessions of their own (lib/eco_route.tcl) from the
+  # global routes saved here. The router can stop on a pin without an access
+  # point on a cell that the repair did not touch: that cell's nets lose
+  # their wires too and a new session routes again.
+  set groute_db $block_build/13_hold_eco.groute.odb
+  write_db $groute_db
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  set drop_cells {}
+  set failed 1
   for {set attempt 0} {$attempt < 6} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/13_hold_eco.drc.rpt -drc_report_iter_step 1 -verbose 1} message]
-    set log [utl::teeStringEnd]
+    set ::env(ECO_INPUT) $groute_db
+    set ::env(ECO_DROP_CELLS) $drop_cells
+    set ::env(STAGE) 13_hold_eco
+    set route_log $block_build/logs/13_hold_eco.route_$attempt.log
+    set failed [catch {exec bash -c {set -o pipefail; "$0" -exit -no_init -no_splash "$1" 2>&1 | tee "$2"} \
+      $openroad $::env(FLOW_DIR)/lib/eco_route.tcl $route_log >@ stdout} message]
     if {!$failed} {
       break
     }
+    set handle [open $route_log]
+    set log [read $handle]
+    close $handle
     if {![regexp {Pin (\S+)/\S+ does not have access point} $log -> name]} {
-      error $message
+      utl::error FLW 171 "the detailed route stopped: $message; log in $route_log"
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 152 "no instance $name for the pin without access"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set nets [$net getName] $net
-      }
-    }
-    puts "Routing the nets of $name again after DRT-1231"
+    lappend drop_cells $name
+    puts "Routing again in a new session with the nets of $drop_cells dropped after DRT-1231"
   }
   if {$failed} {
-    error $message
+    utl::error FLW 172 "the detailed route stopped with DRT-1231 in $attempt sessions"
   }
-  connect_supplies
+  file delete $groute_db
   set route_seconds [expr {[clock seconds] - $route_start}]
   set handle [open $report_dir/13_hold_eco.drc.rpt]
   set markers [regexp -all {violation type:} [read $handle]]
@@ -627,6 +765,11 @@ write_reports_to 13_hold_eco.summary.txt {
     puts "  $name [lindex $entry 0] to [lindex $entry 1]"
   }
   puts "split buffers added         $split_count"
+  puts "clock buffers added         [llength $clock_fixes]"
+  foreach fix $clock_fixes {
+    puts "  $fix"
+  }
+  puts [format "setup before and after      %.1f ps, %.1f ps (func mode, before the hold repair)" $setup_before $setup_after]
   puts "hold buffers added          $added"
   puts "cells added or changed      [llength $changed_cells]"
   foreach inst $changed_cells {
@@ -640,7 +783,11 @@ if {$markers} {
   utl::warn FLW 153 "$markers router markers after the detailed route"
 }
 
-save_stage 13_hold_eco
+# A routed patch was saved by its route session; the database here has no
+# wires on the changed nets
+if {![llength $changed_cells]} {
+  save_stage 13_hold_eco
+}
 
 # Time the routed patch from its own extraction, run in a session of its
 # own because extraction drops the router's patches from the database
