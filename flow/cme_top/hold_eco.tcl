@@ -603,7 +603,7 @@ connect_supplies
 # misses setup on that extraction is sized here, before the hold repair,
 # with no new cells.
 proc worst_setup {} {
-  set paths [sta::find_timing_paths -path_delay max -group_path_count 1]
+  set paths [sta::find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     return 1000.0
   }
