@@ -6,12 +6,12 @@
 # can stop with DRT-1231 (a pin without an access point) on a cell that the
 # patch did not touch; the calling stage then names that cell in
 # ECO_DROP_CELLS and runs this script again in a new session. A second
-# detailed route in the session of a stopped one carries the stopped one's
-# state: in the thirteenth pass the final drop's post-route stage, which
-# routed again in its own session after two such stops, began its third
-# route at 3,326 markers and ended with 948 against the supply rails beside
-# clock nets, where a new session's route of the same database began with
-# none.
+# detailed route in the session of a stopped one starts from the stopped
+# one's state: in the thirteenth pass the final drop's post-route stage,
+# which routed again in its own session after two such stops, began its
+# routes at 3.8, 13.8 and 14.4 GB and 2,318, 2,823 and 3,326 markers, and
+# its third route kept 948 markers against the supply rails beside clock
+# nets from its sixth iteration to its last.
 
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
