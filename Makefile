@@ -14,13 +14,14 @@ THREADS ?= 8
 # clean checkout gives the same database. The final drop's engine was built
 # on four threads throughout. The final drop's top was placed on four
 # threads, which global placement also depends on. The tops' other stages
-# run on THREADS, but the final drop's post-route and hold stages, which run
-# on four threads so that their detailed routes fit in memory beside another top's
-# (a top's detailed route on eight threads peaked at 34.3 GB in the twelfth
-# pass, of the machine's 47 GB).
+# run on THREADS, but the final drop's route, post-route and hold stages,
+# which run on four threads so that their detailed routes fit in memory
+# beside the first stepping's (a top's detailed route on eight threads
+# peaked at 36.3 GB in the twelfth pass, of the machine's 47 GB, and two
+# such routes side by side ran out of memory).
 THREADS_cme_engine_12_route_eco := 4
 THREADS_cme_engine_diffwtd := 4
-$(foreach stage,2_scan 3_floorplan 4_pins 5_pdn 6_taps 7_gpl 8_place 9_cts 12_route_eco 13_hold_eco,$(eval THREADS_cme_top_diffwtd_$(stage) := 4))
+$(foreach stage,2_scan 3_floorplan 4_pins 5_pdn 6_taps 7_gpl 8_place 9_cts 11_route 12_route_eco 13_hold_eco,$(eval THREADS_cme_top_diffwtd_$(stage) := 4))
 stage_threads = $(or $(THREADS_$(1)_$(2)),$(THREADS_$(1)),$(THREADS))
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the flow installation that holds platforms/asap7)
@@ -146,11 +147,13 @@ endef
 
 # Post-route repair, fill, final views and GDS of a level
 # A level with a hold repair script runs it as 13_hold_eco after the
-# post-route repair, and its final stage (flow/DESIGN/final.tcl) starts there
+# post-route repair, and its final stage (flow/DESIGN/final.tcl) starts there;
+# both of its repair stages route in detail in sessions of
+# flow/lib/eco_route.tcl and time the result with flow/lib/extract.tcl
 # $(call finish_rules,design,build folder,sdc files,extra inputs,extra gds,cells allowed without layout,post-route repair script,hold repair script)
 define finish_rules
 $(call extract_rule,$(1),$(2),11_route)
-$(call stage_rule,$(1),$(2),12_route_eco,$(2)/11_route.odb,$(if $(7),$(7),flow/lib/route_eco.tcl),$(3),$(4) $(2)/11_route.spef)
+$(call stage_rule,$(1),$(2),12_route_eco,$(2)/11_route.odb,$(if $(7),$(7),flow/lib/route_eco.tcl),$(3),$(4) $(2)/11_route.spef $(if $(8),flow/lib/eco_route.tcl flow/lib/extract.tcl))
 $(if $(8),$(call stage_rule,$(1),$(2),13_hold_eco,$(2)/12_route_eco.odb,$(8),$(3),$(4) flow/lib/eco_route.tcl flow/lib/extract.tcl))
 $(call stage_rule,$(1),$(2),final,$(2)/$(if $(8),13_hold_eco,12_route_eco).odb,$(if $(8),flow/$(1)/final.tcl,flow/lib/final.tcl),$(3),$(4))
 $(call extract_rule,$(1),$(2),final)

@@ -614,40 +614,40 @@ dict for {name net} $nets {
 global_route -congestion_report_file $report_dir/12_route_eco.congestion.rpt -verbose
 puts "Routing [dict size $nets] nets again: [llength $changed_cells] new or changed cells, [dict size $wire_nets] nets moved to M7"
 
-# Detailed routing keeps every other wire. The router can stop on a pin
-# without an access point on a cell that the repair did not touch: drop
-# that cell's nets' wires and route again.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# Route in detail in sessions of their own (lib/eco_route.tcl) from the
+# global routes saved here, keeping every other wire. The router can stop on
+# a pin without an access point on a cell that the repair did not touch:
+# that cell's nets lose their wires too and a new session routes again. A
+# second route in the session of a stopped one starts from its state (see
+# lib/eco_route.tcl).
+set groute_db $block_build/12_route_eco.groute.odb
+write_db $groute_db
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+set drop_cells {}
+set failed 1
 for {set attempt 0} {$attempt < 6} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/12_route_eco.drc.rpt -drc_report_iter_step 1 -verbose 1} message]
-  set log [utl::teeStringEnd]
+  set ::env(ECO_INPUT) $groute_db
+  set ::env(ECO_DROP_CELLS) $drop_cells
+  set ::env(STAGE) 12_route_eco
+  set route_log $block_build/logs/12_route_eco.route_$attempt.log
+  set failed [catch {exec bash -c {set -o pipefail; "$0" -exit -no_init -no_splash "$1" 2>&1 | tee "$2"} \
+    $openroad $::env(FLOW_DIR)/lib/eco_route.tcl $route_log >@ stdout} message]
   if {!$failed} {
     break
   }
+  set handle [open $route_log]
+  set log [read $handle]
+  close $handle
   if {![regexp {Pin (\S+)/\S+ does not have access point} $log -> name]} {
-    error $message
+    utl::error FLW 173 "the detailed route stopped: $message; log in $route_log"
   }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
-  }
-  if {$inst eq "NULL"} {
-    utl::error FLW 138 "no instance $name for the pin without access"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set nets [$net getName] $net
-    }
-  }
-  puts "Routing the nets of $name again after DRT-1231"
+  lappend drop_cells $name
+  puts "Routing again in a new session with the nets of $drop_cells dropped after DRT-1231"
 }
 if {$failed} {
-  error $message
+  utl::error FLW 174 "the detailed route stopped with DRT-1231 in $attempt sessions"
 }
-connect_supplies
+file delete $groute_db
 set route_seconds [expr {[clock seconds] - $route_start}]
 
 # Count the router's markers
@@ -683,7 +683,8 @@ if {$markers} {
   utl::warn FLW 139 "$markers router markers after the detailed route"
 }
 
-save_stage 12_route_eco
+# The route session saved the stage; the database here has no wires on
+# the changed nets, and is not saved
 
 # Time the routed patch from its own extraction, run in a session of its
 # own because extraction drops the router's patches from the database
