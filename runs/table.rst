@@ -563,6 +563,50 @@ the macros.
      - not routed
      - not read
      - not read
+   * - fourteenth pass final drop top, post-route stage
+     - ``828913c``, four threads
+     - top (final drop)
+     - post-route stage, third detailed route in one session
+     - -21.1
+     - -50.1
+     - -6.2 / -8.4
+     - not read
+     - 948 router markers
+     - not read
+     - not read
+   * - fourteenth pass tops, hold stage
+     - ``cef9ffe``
+     - top (both)
+     - not ended: stopped with the session
+     - not run to the end
+     - not run to the end
+     - not run to the end
+     - not read
+     - not routed
+     - not read
+     - not read
+   * - fifteenth pass engine, rebuild and sign-off
+     - ``cef9ffe`` (build), ``7893479`` (sign-off)
+     - engine
+     - SIGNOFF PASS, 28 checks
+     - +27.8
+     - 0
+     - +30.7 / +8.2
+     - not read
+     - 0 (router), sign-off drc pass
+     - 5,257.3
+     - 51.9%
+   * - fifteenth pass final drop engine, rebuild and sign-off
+     - ``cef9ffe`` (build), ``7893479`` (sign-off)
+     - engine (final drop)
+     - SIGNOFF PASS, 29 checks
+     - +46.0
+     - 0
+     - +30.5 / +7.6
+     - not read
+     - 0 (router), sign-off drc pass
+     - 5,409.7
+     - not read
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the

@@ -1,0 +1,73 @@
+Fifteenth pass
+==============
+
+This pass builds both revisions again from an empty build folder on a new
+machine, since the build folder of the earlier passes is gone (run record
+Fourteenth pass, section Hold stage runs). Every run named here was started
+by ``make`` or ``signoff run`` from ``/work/main`` with ``build`` linked to
+an empty folder outside the checkout.
+
+Changes before the build
+------------------------
+
+With no routed top left to keep current, the top's post-route stage now
+routes in detail in new sessions of ``flow/lib/eco_route.tcl``, as the hold
+stage does, so that a retry after ``DRT-1231`` starts from the saved global
+routes and not from the stopped route's state (``7893479``). The final
+drop's top also routes on four threads (``THREADS_cme_top_diffwtd_11_route``),
+so that its detailed route fits in memory beside the first stepping's.
+
+Engines
+-------
+
+``make THREADS=8 engine-gds engine-abstract`` and ``make THREADS=8
+diffwtd-engine`` ran side by side at ``cef9ffe`` from 14:39 and ended at
+16:49 and 17:06. The tops' builds, started at ``7893479``, found every
+engine stage's inputs unchanged, since that commit changes no engine
+stage's inputs. Router violations after each detailed route iteration are those
+of the eleventh pass's rebuild in every stage:
+
+=============================  ===============================  ==================================
+Engine                         ``11_route``                     ``12_route_eco``
+=============================  ===============================  ==================================
+First stepping                 7,964, 915, 528, 22, 3, 3, 0     7,776, 1,029, 583, 24, 2, 2, 0
+Final drop                     8,162, 845, 501, 13, 0           8,392, 948, 474, 7, 1, 1, 0
+=============================  ===============================  ==================================
+
+``signoff run signoff/cme_engine.toml -j 3 --record`` and then ``signoff run
+signoff/cme_engine_diffwtd.toml -j 3 --record`` (after ``make
+diffwtd-bench``) ran at ``7893479`` on the rebuilt engines, beside the tops'
+builds. Both gave SIGNOFF PASS, the first stepping's engine with 28 checks
+passed in 18.5 minutes and the final drop's with 29. Every figure they
+wrote to ``runs/signoff.csv`` equals the one already there, so the file did
+not change:
+
+=====================  ============  ===========  ===========  ===========  ============
+Engine                 Setup (slow)  Hold (fast)  Hold (slow)  Power        Wire
+=====================  ============  ===========  ===========  ===========  ============
+First stepping         +27.8 ps      +8.2 ps      +30.7 ps     23.3 mW      187,391 um
+Final drop             +46.0 ps      +7.6 ps      +30.5 ps     23.6 mW      186,880 um
+=====================  ============  ===========  ===========  ===========  ============
+
+Tops before routing
+-------------------
+
+The first stepping's top synthesized to 16,499 cells of its own
+(``reports/synth_stat.txt``) and the final drop's to 16,571. The eleventh
+pass's record gives 16,571 for both, but its first stepping's later figures
+are repeated here exactly (``reports/10_eco.timing.txt``)::
+
+   slow     setup WNS     41.9 ps  TNS        0.0 ps  hold WNS     30.0 ps  TNS        0.0 ps
+   fast     setup WNS    210.0 ps  TNS        0.0 ps  hold WNS     13.7 ps  TNS        0.0 ps
+
+with 3,824 hold buffers, so that record's cell count for the first stepping
+was most likely the final drop's. Its logs are gone, so this was not
+checked.
+
+CI
+--
+
+``.ci/run`` in a clean clone of main at ``7893479``, with an empty HOME,
+passed every check (model, final drop copies, engine flow, top synthesis,
+the four functional sets, both early runs, floorplan) in about 27 minutes,
+beside both tops' routes.

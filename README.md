@@ -15,91 +15,55 @@ in each engine, 32 in all.
 
 ## Status
 
-This is the thirteenth pass (run records Twelfth pass and Thirteenth
+This is the fifteenth pass (run records Fourteenth pass and Fifteenth
 pass). **Neither revision's top is signed off on the present RTL.** The
-top's `cdc_status` now holds the ring side's STATUS at 0 while the core is
-in reset (`c2b899d`), so that a read never shows a status older than the
-interface specification allows (section Register ring). The top bench's
-run `reset_status` fails on the RTL before the change and passes on it.
-Both tops carry the module and no engine does. Both engines give SIGNOFF
-PASS with the figures below (first stepping again at 828913c).
+top's `cdc_status` holds the ring side's STATUS at 0 while the core is in
+reset (`c2b899d`), so that a read never shows a status older than the
+interface specification allows (section Register ring). The top bench's run
+`reset_status` fails on the RTL before that change and passes on it. Both
+tops carry the module and no engine does.
 
-The first stepping's top with the change is routed, repaired after the
-route and through its hold repair stage (files of c5ae897, which
-also repairs the nets that the post-route stage left over the transition
-limit). `signoff run signoff/cme_top.toml` on it, with the files of e3c6960, gave SIGNOFF OPEN (not
-signed off) with 28 checks passed and one open. Setup
-+5.6 ps at the slow corner, hold +3.8 ps at the fast corner, no pin over
-the 320 ps transition limit; 8 register clock pins read up to 65.8 ps
-against 60 ps at the typical corner, on two clock nets that the post-route
-stage routed again on M2 and M3 (`signoff/pending`). A reroute of those
-nets from M4 left 5 pins over and a short, and was taken back. `make
-sim-checks`, `make flat-checks` and `make target-checks` pass on the same
-top. Its hand-off views are not made.
+Both engines are signed off. In this pass `make` built them again from an
+empty build folder, with the router counts of the earlier rebuild in every
+stage, and `signoff run signoff/cme_engine.toml` and `signoff run
+signoff/cme_engine_diffwtd.toml` gave SIGNOFF PASS with 28 and 29 checks
+passed and the figures of the table below.
 
-The final drop's post-route stage stopped at its cell limit on moves of
-port registers that sign-off's budget did not need; it now moves only
-registers more than 40 ps early (`828913c`). Its run of that stage on four
-threads had not ended at this pass's last commit: its detailed route had
-stopped twice on a pin without an access point (DRT-1231) and was in its
-third attempt. The first stepping's top was built with the post-route
-stage of c5ae897, before that change; by its rule the change keeps that
-top's two moves (72.8 and 73.5 ps early), but the stage was not run again
-with it, and `make` at the present commit runs it again. Two detailed
-routes of the top on eight threads do not fit in the machine's memory
-together. The rest of this section gives the state before the STATUS
-change.
+The build folder of the earlier passes went with the machine that held it,
+so both tops are being built again by `make` from an empty build folder at
+`7893479` (run record Fifteenth pass, which gives how far each build had
+gone at its last commit). The last sign-off run of the first stepping's top
+with the STATUS change (thirteenth pass, files of e3c6960) gave SIGNOFF
+OPEN with 28 checks passed: 8 register clock pins read up to 65.8 ps against
+the 60 ps limit at the typical corner, on two leaf nets that the post-route
+stage had routed again on M2 and M3 (`signoff/pending`). The hold stage now
+buffers groups of such pins and sizes cells for setup on the routed
+extraction (`c0f44d9`), and both repair stages route in detail in sessions
+of their own (`flow/lib/eco_route.tcl`). This pass's builds are the first
+to run them to the end. The final drop's top has been routed in earlier
+passes but has no sign-off on any RTL.
 
-Both levels of the first stepping were **signed off** on the RTL before
-that change: `signoff run
-signoff/cme_engine.toml` gave SIGNOFF PASS with 28 checks passed on the
-fourth pass's engine after its post-route stage (run record Engine
-sign-off, section Sixth pass), and `signoff run signoff/cme_top.toml` gave
-SIGNOFF PASS with 29 checks passed on the top of this pass (run record
-Eighth pass, files of a06f9bb). That top is the sixth pass's routed top
-repaired by the second version of the top's post-route stage
-(`flow/cme_top/route_eco.tcl`), which moves the long nets between the strip
-and the middle channel to M7 with strong drivers, sizes weak drivers
-without moving a flop on a critical net, clocks two early port registers
-later, splits one clock pin's wire and routes only its 332 changed nets,
-and then by the new hold repair stage (`flow/cme_top/hold_eco.tcl`), which
-added two hold buffers. At sign-off: setup +6.1 ps at the slow corner, hold
-+4.8 ps at the fast corner, no pin over the transition limit (worst
-316.1 ps), clock pins up to 59.0 ps against 60 ps. `make flat-checks`, `make
-sim-checks` and `make target-checks` pass on the same top. These runs were
-made stage by stage from the routed databases of earlier passes, not by one
-`make signoff` from a clean checkout, which is not yet done; the final drop
-is not signed off at the top, so release 1.0 is not made.
+Before the STATUS change both levels of the first stepping were signed
+off: `signoff run signoff/cme_top.toml` gave SIGNOFF PASS with 29 checks
+passed on the eighth pass's top (files of a06f9bb), with the own checks
+passed on it.
 
-To take those nets across the north row, the rows beside the north engines
-are removed and the global router is given M8 at no capacity. M7 then
-carries 86,276 um of the top's 508,389 um of wire (third pass 4,678 of
-577,507 um), and the top's detailed route ended clean in 3 h 25 min. Its
-last violations were at the M2-to-M7 via stacks in the strip. The strip's
-floorplan by data flow is not used. Its first trial cost 70 to 85 ps of
-placed setup, and of two new plans tried at placement the compact one keeps
-every engine's capture registers within 29 um at the free placement's
-setup but has not been routed (run record Tenth pass).
+To take the long nets between the strip and the middle channel across the
+north row, the rows beside the north engines are removed and the global
+router is given M8 at no capacity, so that the post-route stage
+(`flow/cme_top/route_eco.tcl`) can move them to M7 with strong drivers. The
+strip's floorplan by data flow is not used. Its first trial cost 70 to
+85 ps of placed setup, and of two new plans tried at placement the compact
+one keeps every engine's capture registers within 29 um at the free
+placement's setup but has not been routed (run record Tenth pass).
 
 The final drop (COMPOUND_DIFFWTD) is specified, modelled and written as a
 patch of the RTL and the benches (`eco/`). Its function checks pass at both
-levels in CI (`signoff/cme_engine_diffwtd.toml`, `signoff/cme_top_diffwtd.toml`).
-Its engine is built to GDS by `make diffwtd-engine` in the first stepping's
-outline and pins (53.4% utilization after routing) and is signed off:
-`signoff run signoff/cme_engine_diffwtd.toml` gave SIGNOFF PASS with 29
-checks passed, `frozen` among them (no change of ports, pins, pin order or
-outline against the first stepping's engine). The final drop's top was routed
-to the end in the ninth pass, but read -116.6 ps of setup on 197 fill_data
-paths after routing, through chains of hold buffers. Part of them came from
-a shift-mode hold repair against a false reference register, fixed in the
-top's placed and routed stages (08da8b7, run record Ninth pass). Its new
-build routed clean in 3 h 17 min of detailed route and read -14.2 ps of
-setup on 6 endpoints and -5.0 ps of hold at the fast corner before its
-post-route stage (make at 6980e93, run record Tenth pass). Its post-route
-and hold repair stages have not ended, so the final drop's top has no
-sign-off yet. The
-same fix means that `make` no longer repeats the signed-off first
-stepping's top, whose next build is a new one.
+levels in CI (`signoff/cme_engine_diffwtd.toml`,
+`signoff/cme_top_diffwtd.toml`). Its engine is built by `make
+diffwtd-engine` in the first stepping's outline and pins and is signed off,
+`frozen` among its checks (no change of ports, pins, pin order or outline
+against the first stepping's engine).
 
 ![Routed top level](runs/images/cme_top_route.png)
 
@@ -116,7 +80,7 @@ a06f9bb, the RTL before the STATUS change.
 | Block time | about 1,900 cycles | 1,909 cycles (`bench_block_cycles`) | top bench, dfdc960 |
 | Engine cells | about 35,000 (corrected plan) | 34,845 at synthesis, `PIXELS = 2` | engine sign-off run, files of f638a92 |
 | Top cells, own logic | about 16,000 (corrected plan) | 16,474 at synthesis, engines excluded | `make top-synth`, 441e197 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/cme_engine.toml --record`, sixth pass, post-route stage of 35dedf1 on files of f638a92; again with the same figures on the rebuild from an empty build folder, run record Twelfth pass, 4b916da |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/cme_engine.toml --record`, sixth pass, post-route stage of 35dedf1 on files of f638a92; again with the same figures on the rebuilds from an empty build folder, run records Twelfth pass (4b916da) and Fifteenth pass (7893479) |
 | Engine setup slack, sign-off, slow corner | met | +27.8 ps | same run |
 | Engine hold slack, sign-off | met | +8.2 ps at the fast corner, +30.7 ps at the slow corner | same run |
 | Engine standard-cell utilization | 51% | 51.37% routed (cells and taps), 51.9% in the fourth pass's flow log | `scripts/check_final.py`, files of 1706672 |
@@ -142,7 +106,7 @@ a06f9bb, the RTL before the STATUS change.
 | Engine bench mutants | 85% and 70% | 28 of 30, 19 of 20 | `signoff run --only ...,mutants`, a8526b7 |
 | Top bench mutants | 85% and 70% | 26 of 30, 17 of 20 (crossing survivors 19, 22, 102 open, run record Mutant runs) | `signoff run --only ...,mutants`, a6f85db |
 | Bench coverage | 90% lines and branches | engine 100% and 100%; top 100% of lines, 99.3% of branches | `make ci` |
-| Final drop: engine sign-off | SIGNOFF PASS, pins unmoved | SIGNOFF PASS, 29 checks passed, `frozen` 0 changes; setup +46.0 ps, hold +7.6 ps | `signoff run signoff/cme_engine_diffwtd.toml --record`, sixth pass; again with the same figures on the rebuild, run record Twelfth pass, 4b916da |
+| Final drop: engine sign-off | SIGNOFF PASS, pins unmoved | SIGNOFF PASS, 29 checks passed, `frozen` 0 changes; setup +46.0 ps, hold +7.6 ps | `signoff run signoff/cme_engine_diffwtd.toml --record`, sixth pass; again with the same figures on the rebuilds, run records Twelfth pass (4b916da) and Fifteenth pass (7893479) |
 | Final drop: added logic | about 8% | engine cells +4.0%, cell area +1.9%; top's own cells +0.9% | `make diffwtd-synth`, run record Final drop synthesis, d8db1a7 |
 | Final drop: pair rate and latency | at most 128 and 136 cycles | 120 and 135 cycles | `signoff run signoff/cme_engine_diffwtd.toml --only ...`, 8aad9ad |
 | Final drop: block time | about 1,900 cycles | 1,918 cycles | `signoff run signoff/cme_top_diffwtd.toml --only ...`, b0fed16 |
@@ -160,17 +124,14 @@ pass). The fifth pass runs the fill intake's control registers on the free
 clock at 17f311b, since their gate's enable missed setup by 129.9 ps in the
 strip floorplan's trial (run record Fifth pass).
 
-Open at this pass: the first stepping top's clock pins over 60 ps at the
-typical corner (the one row of `signoff/pending`) and its hand-off views
-with the STATUS change; the final drop top's post-route and hold repair
-stages, sign-off run, own checks and hand-off views. Not done are one
-`make signoff` from a clean checkout and release 1.0. In the
-clean checkout's rebuild of the ninth and tenth passes both engines
-repeated their signed-off databases, views and GDS records. The strip
+Open at this pass: both tops' builds, sign-off runs, own checks and
+hand-off views on the present RTL, with the first stepping's clock pin row
+of `signoff/pending`. Not done are one `make signoff` from a clean checkout,
+of which this pass's builds are the stages, and release 1.0. The strip
 floorplan finding and the top's mutant survivors 19, 22 and 102 stay open
-(run records Tenth pass and Mutant runs). The engine's 34,845 cells
-at `PIXELS = 2` stand as the corrected planned size, about 35,000 an engine
-and 296,000 in all (see `runs/engine_sizing.rst`).
+(run records Tenth pass and Mutant runs). The engine's 34,845 cells at
+`PIXELS = 2` stand as the corrected planned size, about 35,000 an engine and
+296,000 in all (see `runs/engine_sizing.rst`).
 
 ## Layout of the repository
 
