@@ -618,12 +618,14 @@ side's STATUS while the core is in reset (interface specification, section
 Register ring), a change to the RTL of both tops and of no engine. The
 first stepping's top gave SIGNOFF PASS on the RTL before that change (files
 of a06f9bb), and the project's own checks passed on it; the hand-off views
-are of that top. Both engines gave SIGNOFF PASS again after a rebuild from
-an empty build folder, with the figures below. The first stepping's top
-with the change is built through its hold repair stage (files of c5ae897)
-and its sign-off run leaves one item open, the clock pins' transition
-(run record Thirteenth pass). The final drop's top with the change is
-routed and its post-route stage has not ended.
+are of that top. Both engines gave SIGNOFF PASS again after each of two
+rebuilds from an empty build folder, with the figures below (run records
+Twelfth pass and Fifteenth pass). The last sign-off run of the first
+stepping's top with the change left one item open, the clock pins'
+transition (run record Thirteenth pass). That build was lost with the
+machine that held it, and both tops are being built again from an empty
+build folder with a hold stage that repairs such clock pins (run record
+Fifteenth pass).
 
 .. list-table::
    :header-rows: 1
@@ -656,26 +658,19 @@ routed and its post-route stage has not ended.
 
 The following remains open:
 
-* Neither top is signed off with the STATUS change. The first stepping's
-  top is laid out with it and open on its clock pins' transition; the final
-  drop's top is routed, and its post-route and hold repair stages have not
-  ended. The first stepping's hand-off views of the top are those of the
-  RTL before the change.
+* Neither top is signed off with the STATUS change. Both are being built
+  again from an empty build folder. The first stepping's hand-off views of
+  the top are those of the RTL before the change.
 * The final drop's top is not signed off. Its hand-off views have not been
   built, so the top views you receive are the first stepping's. No run
   record gives the
   project's own checks on the final drop, and its idle power with
   COMPOUND_TYPE on and off has not been measured (run record Sixth pass,
   section Final drop's engine).
-* ``make signoff`` has not been run from a clean checkout. Both signed-off
-  levels were built stage by stage from the routed databases of earlier
-  passes (run records Sixth pass, section Engine post-route repair, and
-  Eighth pass, section Sign-off after the hold repair stage). A rebuild in
-  a clean checkout has repeated the engine's databases and GDS records and
-  the final drop engine's route. The first stepping's top will be a new
-  build, because its placed and routed stages changed in the ninth pass and
-  its placement also depends on the thread count (run record Tenth pass,
-  section Rebuild from a clean checkout).
+* ``make signoff`` has not been run from a clean checkout to its end. The
+  fifteenth pass runs its stages target by target from an empty build
+  folder: both engines are built and signed off, and both tops are being
+  built.
 * Release 1.0 has not been made.
 * The hand-off shift SDC counts the port delays of ``clk`` from an ungated
   register, unlike sign-off (see Hand-off views and run record Hand-off
