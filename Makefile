@@ -14,14 +14,15 @@ THREADS ?= 8
 # clean checkout gives the same database. The final drop's engine was built
 # on four threads throughout. The final drop's top was placed on four
 # threads, which global placement also depends on. The tops' other stages
-# run on THREADS, but the final drop's route, post-route and hold stages,
-# which run on four threads so that their detailed routes fit in memory
-# beside the first stepping's (a top's detailed route on eight threads
-# peaked at 36.3 GB in the twelfth pass, of the machine's 47 GB, and two
-# such routes side by side ran out of memory).
+# run on THREADS, but the final drop's post-route and hold stages, which run
+# on four threads to leave memory for another top's stage. The tops' route
+# stages must run one at a time: a top's detailed route on eight threads
+# grows to about 36 GB of the machine's 47 GB in its late iterations, and
+# ran out of memory beside the other top's route on eight threads and on
+# four.
 THREADS_cme_engine_12_route_eco := 4
 THREADS_cme_engine_diffwtd := 4
-$(foreach stage,2_scan 3_floorplan 4_pins 5_pdn 6_taps 7_gpl 8_place 9_cts 11_route 12_route_eco 13_hold_eco,$(eval THREADS_cme_top_diffwtd_$(stage) := 4))
+$(foreach stage,2_scan 3_floorplan 4_pins 5_pdn 6_taps 7_gpl 8_place 9_cts 12_route_eco 13_hold_eco,$(eval THREADS_cme_top_diffwtd_$(stage) := 4))
 stage_threads = $(or $(THREADS_$(1)_$(2)),$(THREADS_$(1)),$(THREADS))
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the flow installation that holds platforms/asap7)

@@ -64,6 +64,34 @@ with 3,824 hold buffers, so that record's cell count for the first stepping
 was most likely the final drop's. Its logs are gone, so this was not
 checked.
 
+Tops' routes
+------------
+
+``make THREADS=8 top-gds top-abstract`` (first stepping) and ``make
+THREADS=8 diffwtd-top`` (final drop, with ``oom_score_adj`` 1000 so that the
+kernel would stop it first) were started at ``7893479``, at 16:49 and
+17:06. Both route stages began their detailed routes at about 17:30, the
+final drop's on the four threads that ``7893479`` pinned for it.
+
+The first stepping's global route had no overflow and its repairs on the
+global routes ended at +4.3 ps of setup and +21.8 / +6.0 ps of hold (slow /
+fast), the twelfth pass's figures. Its detailed route did not repeat the
+twelfth pass's counts: 14,488, 2,891, 2,639, 297, 58, 39, 37, 36, 36 after
+its first nine iterations, against 11,630, 2,634, 2,492, 278, 56, 39, 37,
+36, 36. The scripts and the route's inputs are unchanged since then, the
+machine and the installed tools are new, and the engines repeated their
+counts, so the cause was not found.
+
+In its tenth iteration the first stepping's route grew to 35.3 GB, and at
+19:00 the kernel stopped the final drop's route, then at 13.6 GB in its
+second iteration::
+
+   Out of memory: Killed process 13635 (openroad.bin) total-vm:14803260kB, anon-rss:14090072kB, ... oom_score_adj:1000
+
+So four threads do not let a second top's route run beside the first, and
+the pin is taken back: the final drop routes on eight threads again, and
+the tops' route stages run one after the other.
+
 CI
 --
 
