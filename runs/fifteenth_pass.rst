@@ -92,10 +92,30 @@ So four threads do not let a second top's route run beside the first, and
 the pin is taken back: the final drop routes on eight threads again, and
 the tops' route stages run one after the other.
 
+The first stepping's route ended clean in its 17th iteration at 19:15
+(later counts 4, 4, 2, 2, 1, 1, 1, 0, as in the twelfth pass), after
+1 h 59 min of detailed route (13 h 20 min of CPU) at a peak of 36.2 GB. Its
+post-route stage followed in the same ``make``. The final drop's top was
+started again at 19:17 by ``make THREADS=8 diffwtd-top`` at ``a111a6c``,
+again with ``oom_score_adj`` 1000, and began from its route stage.
+
+The first stepping's post-route stage read its routed top as the twelfth
+pass did (``reports/12_route_eco.before.func.timing.txt``)::
+
+   slow     setup WNS    -39.0 ps  TNS      -67.7 ps  hold WNS     19.7 ps  TNS        0.0 ps
+   typical  setup WNS    150.7 ps  TNS        0.0 ps  hold WNS      8.3 ps  TNS        0.0 ps
+   fast     setup WNS    206.8 ps  TNS        0.0 ps  hold WNS     -3.4 ps  TNS      -12.3 ps
+
+and made the same repairs: 158 nets moved to M7, the two early port
+registers clocked later (72.8 and 73.5 ps before the mean, now 29.1 and
+29.2 ps, three clock buffers each), 316 new or changed cells and 656 nets
+routed again, now in a detailed route session of its own.
+
 CI
 --
 
 ``.ci/run`` in a clean clone of main at ``7893479``, with an empty HOME,
 passed every check (model, final drop copies, engine flow, top synthesis,
 the four functional sets, both early runs, floorplan) in about 27 minutes,
-beside both tops' routes.
+beside both tops' routes. The same run at ``a111a6c`` passed again in
+about 20 minutes.
