@@ -111,6 +111,34 @@ registers clocked later (72.8 and 73.5 ps before the mean, now 29.1 and
 29.2 ps, three clock buffers each), 316 new or changed cells and 656 nets
 routed again, now in a detailed route session of its own.
 
+Its detailed route session ended clean in one attempt (3,299, 628, 527, 27,
+13, 13, 0 markers; the twelfth pass's route in the stage's own session had
+2,872, 624, 523, 27, 13, 13, 0), 3,852 s for the stage's route. From
+``reports/12_route_eco.summary.txt``: 158 nets moved to M7, 139 drivers
+resized, 2 port registers moved, 3 clock pins buffered, 178 cells added.
+Its own extraction of the routed patch (``reports/12_route_eco.routed.*``)::
+
+   func   slow     setup WNS      5.2 ps  TNS        0.0 ps  hold WNS     24.5 ps  TNS        0.0 ps
+   func   typical  setup WNS    150.7 ps  TNS        0.0 ps  hold WNS     14.6 ps  TNS        0.0 ps
+   func   fast     setup WNS    211.7 ps  TNS        0.0 ps  hold WNS      3.9 ps  TNS        0.0 ps
+   shift  fast     setup WNS    221.4 ps  TNS        0.0 ps  hold WNS      6.0 ps  TNS        0.0 ps
+   64 pins over their transition limit in the func mode after the repair
+
+These are the twelfth pass's figures. The hold stage followed at 20:50 and,
+under ``make`` this time, passed the point where the fourteenth pass's runs
+stopped with heap corruption. It repaired four nets across the north row
+with buffers and sized the INVx2 ``_20574_`` to INVx13, sized two AO21x1 in
+the strip, split ``net5357`` (413.1 ps, 32 loads behind 3 buffers) and
+``net4860`` (349.2 ps, 52 loads behind 5 buffers), and gave the two clock
+nets of the thirteenth pass's open item a clock buffer each::
+
+   Clock net clknet_1_0__leaf_u_dispatch.g_engine\[0\].u_gate_capture.gated_clk: 11 pin(s) up to 65.8 ps, driver 19.5 ps, buffer at 132.5 266.4 um
+   Clock net leaf_wire_93_2_net: 1 pin(s) up to 61.4 ps, driver 21.7 ps, buffer at 400.8 263.4 um
+
+It left ``_02837_`` (313.9 ps from the flop ``initial_data[34]_reg``, whose
+output it does not size) with a warning. Its detailed route session was
+running at the record's last commit.
+
 CI
 --
 
