@@ -112,7 +112,7 @@ registers clocked later (72.8 and 73.5 ps before the mean, now 29.1 and
 routed again, now in a detailed route session of its own.
 
 Its detailed route session ended clean in one attempt (3,299, 628, 527, 27,
-13, 13, 0 markers; the twelfth pass's route in the stage's own session had
+13, 13, 0 markers; the twelfth pass's, routed within the stage's session, were
 2,872, 624, 523, 27, 13, 13, 0), 3,852 s for the stage's route. From
 ``reports/12_route_eco.summary.txt``: 158 nets moved to M7, 139 drivers
 resized, 2 port registers moved, 3 clock pins buffered, 178 cells added.
