@@ -136,8 +136,26 @@ nets of the thirteenth pass's open item a clock buffer each::
    Clock net leaf_wire_93_2_net: 1 pin(s) up to 61.4 ps, driver 21.7 ps, buffer at 400.8 263.4 um
 
 It left ``_02837_`` (313.9 ps from the flop ``initial_data[34]_reg``, whose
-output it does not size) with a warning. Its detailed route session was
-running at the record's last commit.
+output it does not size) with a warning. The setup check read +5.2 ps and sized nothing, and no hold buffer was
+needed. Its detailed route session routed the 32 changed nets clean in one
+attempt (821, 274, 246, 5, 3, 3, 0 markers, 3,203 s), and its own
+extraction of the result (``reports/13_hold_eco.routed.*``)::
+
+   func   slow     setup WNS      5.6 ps  TNS        0.0 ps  hold WNS     24.7 ps  TNS        0.0 ps
+   func   typical  setup WNS    150.7 ps  TNS        0.0 ps  hold WNS     14.6 ps  TNS        0.0 ps
+   func   fast     setup WNS    208.2 ps  TNS        0.0 ps  hold WNS      5.0 ps  TNS        0.0 ps
+   shift  fast     setup WNS    221.4 ps  TNS        0.0 ps  hold WNS      5.0 ps  TNS        0.0 ps
+
+The same ``make`` then wrote the final database, the GDS and the top's
+views. ``make top-picture`` drew the hold stage's database
+(``runs/images/cme_top_hold_fifteenth_pass.png``): the arrangement of the
+earlier routed tops, with the M7 nets across the north row.
+
+The final drop's route, started again beside the first stepping's
+post-route stage, was stopped by the kernel a second time (at 15.0 GB, in
+its second iteration, at about 20:24) while that stage's parent session and
+its detailed route session were both in memory. A top's route therefore
+needs the machine to itself, and it was not started again in this session.
 
 CI
 --
