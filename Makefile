@@ -15,11 +15,11 @@ THREADS ?= 8
 # on four threads throughout. The final drop's top was placed on four
 # threads, which global placement also depends on. The tops' other stages
 # run on THREADS, but the final drop's post-route and hold stages, which run
-# on four threads to leave memory for another top's stage. The tops' route
-# stages must run one at a time: a top's detailed route on eight threads
-# grows to about 36 GB of the machine's 47 GB in its late iterations, and
-# ran out of memory beside the other top's route on eight threads and on
-# four.
+# on four threads to leave memory for another top's stage. A top's route
+# stage needs the machine to itself: its detailed route on eight threads
+# grows to about 36 GB of the machine's 47 GB in its late iterations, and a
+# route ran out of memory beside the other top's route (on eight threads
+# and on four) and beside its post-route stage.
 THREADS_cme_engine_12_route_eco := 4
 THREADS_cme_engine_diffwtd := 4
 $(foreach stage,2_scan 3_floorplan 4_pins 5_pdn 6_taps 7_gpl 8_place 9_cts 12_route_eco 13_hold_eco,$(eval THREADS_cme_top_diffwtd_$(stage) := 4))
