@@ -157,6 +157,26 @@ its second iteration, at about 20:24) while that stage's parent session and
 its detailed route session were both in memory. A top's route therefore
 needs the machine to itself, and it was not started again in this session.
 
+First stepping's top sign-off
+-----------------------------
+
+``signoff run signoff/cme_top.toml -j 7 --record`` ran at ``c19bea3`` on
+this build from 21:32. Every check that had ended by this record's last
+commit passed except ``clocks``, and that one only on the pending row::
+
+   FAIL  clocks       16 of 17 items passed, 397 s
+           fail pending/*: nothing fails under the pending row cme_top:clocks: remove the row
+
+so the hold stage's two clock buffers brought every register clock pin
+under 60 ps at the typical corner. The row was removed (``33da3d0``), and
+``signoff run signoff/cme_top.toml --only clocks`` into a folder of its own
+then gave ``PASS clocks 16 of 16 items passed``. A full run with the row
+removed, which is what signs the top off, has not been made. ``make
+sim-checks flat-checks target-checks`` ran on the same build beside it: the
+scan shift passed through every chain of both levels, and the target
+checks passed 15 of 15 layout targets and the SLVT share (0.61% of the
+whole block).
+
 CI
 --
 
