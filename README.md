@@ -30,18 +30,19 @@ signoff/cme_engine_diffwtd.toml` gave SIGNOFF PASS with 28 and 29 checks
 passed and the figures of the table below.
 
 The build folder of the earlier passes went with the machine that held it,
-so both tops are being built again by `make` from an empty build folder at
-`7893479` (run record Fifteenth pass, which gives how far each build had
-gone at its last commit). The last sign-off run of the first stepping's top
-with the STATUS change (thirteenth pass, files of e3c6960) gave SIGNOFF
-OPEN with 28 checks passed: 8 register clock pins read up to 65.8 ps against
-the 60 ps limit at the typical corner, on two leaf nets that the post-route
-stage had routed again on M2 and M3 (`signoff/pending`). The hold stage now
-buffers groups of such pins and sizes cells for setup on the routed
-extraction (`c0f44d9`), and both repair stages route in detail in sessions
-of their own (`flow/lib/eco_route.tcl`). This pass's builds are the first
-to run them to the end. The final drop's top has been routed in earlier
-passes but has no sign-off on any RTL.
+so both tops are being built again by `make` from an empty build folder
+(run record Fifteenth pass). The first stepping's top is built to its GDS
+and views at `7893479`: its hold stage now buffers groups of clock pins over
+the limit (`c0f44d9`), and both repair stages route in detail in sessions of
+their own (`flow/lib/eco_route.tcl`). Its own extraction reads setup
++5.6 ps at the slow corner and hold +5.0 ps at the fast corner.
+`signoff run signoff/cme_top.toml` on it failed only `clocks`, on the
+pending row for the clock pins that the run found no longer over 60 ps.
+With the row removed, `signoff run --only clocks` passes, and the full run
+that would sign the top off has not been made. The final drop's top stopped
+twice for memory in its route stage beside the first stepping's stages and
+is to be routed with the machine to itself. The final drop's top has been
+routed in earlier passes but has no sign-off on any RTL.
 
 Before the STATUS change both levels of the first stepping were signed
 off: `signoff run signoff/cme_top.toml` gave SIGNOFF PASS with 29 checks
@@ -90,8 +91,8 @@ a06f9bb, the RTL before the STATUS change.
 | Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off, sixth pass |
 | Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 27.1 ps; all pins up to 265.6 ps | same run |
 | Channels between engines | at most 12 um | 10.32 um across, 10.09 um between the rows | top floorplan log, files of 925814a |
-| Top sign-off, present RTL | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, `clocks` open | `signoff run signoff/cme_top.toml --record`, files of e3c6960, build of c5ae897's hold stage, run record Thirteenth pass |
-| Top timing and slew at that run | met; clock pins 60 ps, all pins 320 ps | setup +5.6 ps (slow), hold +3.8 ps (fast); no pin over 320 ps; 8 clock pins over 60 ps at the typical corner, up to 65.8 ps (open) | same run |
+| Top sign-off, present RTL | SIGNOFF PASS | not yet: the full run on the rebuild failed only `clocks`, on its stale pending row; `--only clocks` passes without the row | `signoff run signoff/cme_top.toml --record`, build of 7893479, files of c19bea3 and 33da3d0, run record Fifteenth pass |
+| Top timing at that build | met; clock pins 60 ps, all pins 320 ps | setup +5.6 ps (slow), hold +5.0 ps (fast) by the hold stage's own extraction; every clock pin under 60 ps by sign-off's `clocks` | same build |
 | Top sign-off, RTL before the STATUS change | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run signoff/cme_top.toml --record`, eighth pass, files of a06f9bb |
 | Top setup and hold at sign-off | met | setup +6.1 ps (slow); hold +4.8 ps at the fast corner, +14.5 ps at the slow corner | same run |
 | Top clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 59.0 ps; all pins up to 316.1 ps | same run |
@@ -124,9 +125,9 @@ pass). The fifth pass runs the fill intake's control registers on the free
 clock at 17f311b, since their gate's enable missed setup by 129.9 ps in the
 strip floorplan's trial (run record Fifth pass).
 
-Open at this pass: both tops' builds, sign-off runs, own checks and
-hand-off views on the present RTL, with the first stepping's clock pin row
-of `signoff/pending`. Not done are one `make signoff` from a clean checkout,
+Open at this pass: the first stepping top's full sign-off run without the
+pending row, its flat checks and hand-off views; the final drop top's
+route, repair stages, sign-off run, own checks and hand-off views. Not done are one `make signoff` from a clean checkout,
 of which this pass's builds are the stages, and release 1.0. The strip
 floorplan finding and the top's mutant survivors 19, 22 and 102 stay open
 (run records Tenth pass and Mutant runs). The engine's 34,845 cells at
