@@ -623,9 +623,11 @@ rebuilds from an empty build folder, with the figures below (run records
 Twelfth pass and Fifteenth pass). The last sign-off run of the first
 stepping's top with the change left one item open, the clock pins'
 transition (run record Thirteenth pass). That build was lost with the
-machine that held it, and both tops are being built again from an empty
-build folder with a hold stage that repairs such clock pins (run record
-Fifteenth pass).
+machine that held it. The first stepping's top, built again from an empty
+build folder with a hold stage that buffers such clock pins, has every clock
+pin under 60 ps, and its sign-off run failed only on the pending row for
+them, since removed. The full run without the row has not been made, and
+the final drop's top is still to be routed (run record Fifteenth pass).
 
 .. list-table::
    :header-rows: 1
