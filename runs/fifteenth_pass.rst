@@ -173,9 +173,12 @@ under 60 ps at the typical corner. The row was removed (``33da3d0``), and
 then gave ``PASS clocks 16 of 16 items passed``. A full run with the row
 removed, which is what signs the top off, has not been made. ``make
 sim-checks flat-checks target-checks`` ran on the same build beside it: the
-scan shift passed through every chain of both levels, and the target
-checks passed 15 of 15 layout targets and the SLVT share (0.61% of the
-whole block).
+scan shift passed through every chain of both levels, the four-state
+reset check found no unknown control output, the flat timing of the top
+with its eight engine netlists passed (setup +5.6 ps at the slow corner,
+hold +4.5 ps at the fast corner, both modes), the hierarchy skew check
+passed, and the target checks passed 15 of 15 layout targets and the SLVT
+share (0.61% of the whole block). The idle power check had not ended.
 
 CI
 --
