@@ -161,8 +161,11 @@ First stepping's top sign-off
 -----------------------------
 
 ``signoff run signoff/cme_top.toml -j 7 --record`` ran at ``c19bea3`` on
-this build from 21:32. Every check that had ended by this record's last
-commit passed except ``clocks``, and that one only on the pending row::
+this build from 21:32 and ended at 22:10 with ``SIGNOFF FAIL cme_top (not
+signed off): 28 passed; failed: clocks``. Setup +5.6 ps at the slow corner,
+hold +5.0 ps at the fast corner, 193.8 mW, 532,610 um of wire, DRC, LVS,
+IR drop, routing and mutants passed (``runs/signoff.csv``). The one failed
+check failed only on the pending row::
 
    FAIL  clocks       16 of 17 items passed, 397 s
            fail pending/*: nothing fails under the pending row cme_top:clocks: remove the row

@@ -32,16 +32,16 @@ cme_top,bench_full_end_ns,14215
 cme_top,bench_full_start_ns,324
 cme_top,bench_idle_end_ns,17214
 cme_top,bench_idle_start_ns,14488
-cme_top,cell_area_um2,3951.82
+cme_top,cell_area_um2,3952.29
 cme_top,core_area_um2,139572
 cme_top,die_area_um2,142936
 cme_top,excepted_endpoints,302
 cme_top,exceptions,12
-cme_top,hold_slack_ns,0.003754
+cme_top,hold_slack_ns,0.00496
 cme_top,max_delays_ns,10.909
 cme_top,period_ns,0.909
-cme_top,power_mw,193.761
-cme_top,setup_slack_ns,0.005582
+cme_top,power_mw,193.769
+cme_top,setup_slack_ns,0.005574
 cme_top,synth_cells,16491
 cme_top,timed_endpoints,20587
-cme_top,wire_length_um,532611
+cme_top,wire_length_um,532610

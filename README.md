@@ -36,8 +36,10 @@ and views at `7893479`: its hold stage now buffers groups of clock pins over
 the limit (`c0f44d9`), and both repair stages route in detail in sessions of
 their own (`flow/lib/eco_route.tcl`). Its own extraction reads setup
 +5.6 ps at the slow corner and hold +5.0 ps at the fast corner.
-`signoff run signoff/cme_top.toml` on it failed only `clocks`, on the
-pending row for the clock pins that the run found no longer over 60 ps.
+`signoff run signoff/cme_top.toml` on it gave SIGNOFF FAIL with 28 checks
+passed and only `clocks` failed, on the pending row for the clock pins that
+the run found no longer over 60 ps. `make flat-checks`, the scan shift and
+the target checks pass on the same build.
 With the row removed, `signoff run --only clocks` passes, and the full run
 that would sign the top off has not been made. The final drop's top stopped
 twice for memory in its route stage beside the first stepping's stages and
