@@ -181,7 +181,10 @@ reset check found no unknown control output, the flat timing of the top
 with its eight engine netlists passed (setup +5.6 ps at the slow corner,
 hold +4.5 ps at the fast corner, both modes), the hierarchy skew check
 passed, and the target checks passed 15 of 15 layout targets and the SLVT
-share (0.61% of the whole block). The idle power check had not ended.
+share (0.61% of the whole block), and idle power over full load of the
+standard cells read 13.53% at the slow corner and 7.15% at the typical
+corner against 15%. ``make top-handoff`` then wrote the top's hand-off
+views from this build, and both written SDCs passed their checks.
 
 CI
 --

@@ -38,8 +38,9 @@ their own (`flow/lib/eco_route.tcl`). Its own extraction reads setup
 +5.6 ps at the slow corner and hold +5.0 ps at the fast corner.
 `signoff run signoff/cme_top.toml` on it gave SIGNOFF FAIL with 28 checks
 passed and only `clocks` failed, on the pending row for the clock pins that
-the run found no longer over 60 ps. `make flat-checks`, the scan shift and
-the target checks pass on the same build.
+the run found no longer over 60 ps. `make sim-checks`, `make flat-checks` and
+`make target-checks` pass on the same build, and `make top-handoff` wrote its
+hand-off views.
 With the row removed, `signoff run --only clocks` passes, and the full run
 that would sign the top off has not been made. The final drop's top stopped
 twice for memory in its route stage beside the first stepping's stages and
@@ -128,7 +129,7 @@ clock at 17f311b, since their gate's enable missed setup by 129.9 ps in the
 strip floorplan's trial (run record Fifth pass).
 
 Open at this pass: the first stepping top's full sign-off run without the
-pending row, its flat checks and hand-off views; the final drop top's
+pending row; the final drop top's
 route, repair stages, sign-off run, own checks and hand-off views. Not done are one `make signoff` from a clean checkout,
 of which this pass's builds are the stages, and release 1.0. The strip
 floorplan finding and the top's mutant survivors 19, 22 and 102 stay open
