@@ -624,10 +624,10 @@ Twelfth pass and Fifteenth pass). The last sign-off run of the first
 stepping's top with the change left one item open, the clock pins'
 transition (run record Thirteenth pass). That build was lost with the
 machine that held it. The first stepping's top, built again from an empty
-build folder with a hold stage that buffers such clock pins, has every clock
-pin under 60 ps, and its sign-off run failed only on the pending row for
-them, since removed. The full run without the row has not been made, and
-the final drop's top is still to be routed (run record Fifteenth pass).
+build folder with a hold stage that buffers such clock pins, gave SIGNOFF
+PASS with 29 checks passed (files of acf9612), and the project's own checks
+pass on it. The final drop's top is still to be routed (run record
+Fifteenth pass).
 
 .. list-table::
    :header-rows: 1
@@ -643,10 +643,10 @@ the final drop's top is still to be routed (run record Fifteenth pass).
      - ``signoff run signoff/cme_top.toml --record``, files of a06f9bb with the engine above (run record Eighth pass, section Sign-off after the hold repair stage)
      - SIGNOFF PASS, 29 checks passed. Setup +6.1 ps at the slow corner, hold +4.8 ps at the fast corner and +14.5 ps at the slow corner, no pin over 320 ps (worst 316.1 ps), clock pins up to 59.0 ps against 60 ps, port skew 21.0 ps, IR drop 1.08% on VDD and 0.90% on VSS, 193.5 mW.
    * - ``cme_top``, first stepping, with the STATUS change
-     - ``signoff run signoff/cme_top.toml --record`` with the files of e3c6960 on the build of c5ae897's hold repair stage, with the engine above (run record Thirteenth pass, section Sign-off of that build)
-     - SIGNOFF OPEN (not signed off), 28 checks passed. Setup +5.6 ps at the slow corner, hold +3.8 ps at the fast corner, no pin over 320 ps. Open: 8 register clock pins over 60 ps at the typical corner, up to 65.8 ps (``signoff/pending``).
+     - ``signoff run signoff/cme_top.toml --record`` with the files of acf9612 on the build of 7893479 from an empty build folder, with the engine above (run record Fifteenth pass)
+     - SIGNOFF PASS, 29 checks passed. Setup +5.6 ps at the slow corner, hold +5.0 ps at the fast corner, every register clock pin under 60 ps, 193.8 mW.
    * - ``cme_top``, first stepping, with the STATUS change, own checks
-     - ``make sim-checks``, ``make flat-checks`` and ``make target-checks`` on the same build (run record Thirteenth pass)
+     - ``make sim-checks``, ``make flat-checks`` and ``make target-checks`` on the same build (run record Fifteenth pass)
      - All pass.
    * - ``cme_top``, first stepping, RTL before the STATUS change, own checks
      - ``make flat-checks``, ``make sim-checks`` and ``make target-checks``, files of a06f9bb (run record Eighth pass, section Own checks after the hold repair stage)
@@ -660,9 +660,9 @@ the final drop's top is still to be routed (run record Fifteenth pass).
 
 The following remains open:
 
-* Neither top is signed off with the STATUS change. Both are being built
-  again from an empty build folder. The first stepping's hand-off views of
-  the top are those of the RTL before the change.
+* The final drop's top is not signed off with the STATUS change. The
+  first stepping's top is, and ``make top-handoff`` writes its views from
+  that build.
 * The final drop's top is not signed off. Its hand-off views have not been
   built, so the top views you receive are the first stepping's. No run
   record gives the

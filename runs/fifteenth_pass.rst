@@ -173,8 +173,11 @@ check failed only on the pending row::
 so the hold stage's two clock buffers brought every register clock pin
 under 60 ps at the typical corner. The row was removed (``33da3d0``), and
 ``signoff run signoff/cme_top.toml --only clocks`` into a folder of its own
-then gave ``PASS clocks 16 of 16 items passed``. A full run with the row
-removed, which is what signs the top off, has not been made. ``make
+then gave ``PASS clocks 16 of 16 items passed``. The full run with the row removed,
+``signoff run signoff/cme_top.toml -j 12 --record`` at ``acf9612`` from
+00:03, gave ``SIGNOFF PASS cme_top: 29 passed`` at 00:39 with the same
+figures (``runs/signoff.csv`` unchanged). The first stepping's top is signed
+off on the present RTL. ``make
 sim-checks flat-checks target-checks`` ran on the same build beside it: the
 scan shift passed through every chain of both levels, the four-state
 reset check found no unknown control output, the flat timing of the top
@@ -192,5 +195,5 @@ CI
 ``.ci/run`` in a clean clone of main at ``7893479``, with an empty HOME,
 passed every check (model, final drop copies, engine flow, top synthesis,
 the four functional sets, both early runs, floorplan) in about 27 minutes,
-beside both tops' routes. The same run at ``a111a6c`` passed again in
-about 20 minutes.
+beside both tops' routes. The same run at ``a111a6c`` and at ``acf9612`` passed again in
+about 20 and 35 minutes.

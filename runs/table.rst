@@ -607,6 +607,17 @@ the macros.
      - 0 (router), sign-off drc pass
      - 5,409.7
      - not read
+   * - fifteenth pass top, rebuild and sign-off
+     - ``7893479`` (build), ``acf9612`` (sign-off)
+     - top
+     - SIGNOFF PASS, 29 checks
+     - +5.6
+     - 0
+     - +24.7 / +5.0
+     - 0
+     - 0 (router), sign-off drc pass
+     - 3,952.3
+     - not read
 
 The clean runs were made by ``make place THREADS=8`` in a fresh clone of the
 named commit, with an empty build folder. The engine's shift mode after the

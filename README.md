@@ -16,7 +16,8 @@ in each engine, 32 in all.
 ## Status
 
 This is the fifteenth pass (run records Fourteenth pass and Fifteenth
-pass). **Neither revision's top is signed off on the present RTL.** The
+pass). **The first stepping is signed off at both levels on the present
+RTL; the final drop's top is not.** The
 top's `cdc_status` holds the ring side's STATUS at 0 while the core is in
 reset (`c2b899d`), so that a read never shows a status older than the
 interface specification allows (section Register ring). The top bench's run
@@ -36,13 +37,10 @@ and views at `7893479`: its hold stage now buffers groups of clock pins over
 the limit (`c0f44d9`), and both repair stages route in detail in sessions of
 their own (`flow/lib/eco_route.tcl`). Its own extraction reads setup
 +5.6 ps at the slow corner and hold +5.0 ps at the fast corner.
-`signoff run signoff/cme_top.toml` on it gave SIGNOFF FAIL with 28 checks
-passed and only `clocks` failed, on the pending row for the clock pins that
-the run found no longer over 60 ps. `make sim-checks`, `make flat-checks` and
-`make target-checks` pass on the same build, and `make top-handoff` wrote its
-hand-off views.
-With the row removed, `signoff run --only clocks` passes, and the full run
-that would sign the top off has not been made. The final drop's top stopped
+`signoff run signoff/cme_top.toml` on it gave SIGNOFF PASS with 29 checks
+passed (files of acf9612). `make sim-checks`, `make flat-checks` and `make
+target-checks` pass on the same build, and `make top-handoff` wrote its
+hand-off views. The final drop's top stopped
 twice for memory in its route stage beside the first stepping's stages and
 is to be routed with the machine to itself. The final drop's top has been
 routed in earlier passes but has no sign-off on any RTL.
@@ -94,7 +92,7 @@ a06f9bb, the RTL before the STATUS change.
 | Engine DRC and LVS | no marker beyond a stock block's | pass, pass | engine sign-off, sixth pass |
 | Engine clock and pin slew | clock pins 60 ps, all pins 320 ps | clock pins up to 27.1 ps; all pins up to 265.6 ps | same run |
 | Channels between engines | at most 12 um | 10.32 um across, 10.09 um between the rows | top floorplan log, files of 925814a |
-| Top sign-off, present RTL | SIGNOFF PASS | not yet: the full run on the rebuild failed only `clocks`, on its stale pending row; `--only clocks` passes without the row | `signoff run signoff/cme_top.toml --record`, build of 7893479, files of c19bea3 and 33da3d0, run record Fifteenth pass |
+| Top sign-off, present RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run signoff/cme_top.toml --record`, build of 7893479, files of acf9612, run record Fifteenth pass |
 | Top timing at that build | met; clock pins 60 ps, all pins 320 ps | setup +5.6 ps (slow), hold +5.0 ps (fast) by the hold stage's own extraction; every clock pin under 60 ps by sign-off's `clocks` | same build |
 | Top sign-off, RTL before the STATUS change | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run signoff/cme_top.toml --record`, eighth pass, files of a06f9bb |
 | Top setup and hold at sign-off | met | setup +6.1 ps (slow); hold +4.8 ps at the fast corner, +14.5 ps at the slow corner | same run |
@@ -128,8 +126,7 @@ pass). The fifth pass runs the fill intake's control registers on the free
 clock at 17f311b, since their gate's enable missed setup by 129.9 ps in the
 strip floorplan's trial (run record Fifth pass).
 
-Open at this pass: the first stepping top's full sign-off run without the
-pending row; the final drop top's
+Open at this pass: the final drop top's
 route, repair stages, sign-off run, own checks and hand-off views. Not done are one `make signoff` from a clean checkout,
 of which this pass's builds are the stages, and release 1.0. The strip
 floorplan finding and the top's mutant survivors 19, 22 and 102 stay open
